@@ -552,12 +552,17 @@ module fernbird_dpr_tb;
   real     reg_worst_write_ns = 0.0;
   int      reg_accesses = 0;
 
+  // judged from the second mgmt_clk edge in reset, as the core ports are: a gate-level netlist from a random
+  // start holds its old reg_ack until the reset has acted at the first edge
+  int mgmt_reset_edges = 0;
+
   always @(posedge mgmt_clk) begin
-    if (!mgmt_rst_n && reg_ack !== 1'b0)
+    mgmt_reset_edges <= !mgmt_rst_n ? (mgmt_reset_edges < 2 ? mgmt_reset_edges + 1 : 2) : 0;
+    if (!mgmt_rst_n && mgmt_reset_edges > 0 && reg_ack !== 1'b0)
       fail("reg_ack high during the management reset");
-    if (reg_ack === 1'b1 && reg_req !== 1'b1)
+    if (reg_ack === 1'b1 && reg_req !== 1'b1 && (mgmt_rst_n || mgmt_reset_edges > 0))
       fail("reg_ack without a request");
-    if (reg_ack === 1'b1 && reg_ack_previous)
+    if (reg_ack === 1'b1 && reg_ack_previous && (mgmt_rst_n || mgmt_reset_edges > 0))
       fail("reg_ack high for two cycles");
     reg_ack_previous = reg_ack === 1'b1;
   end
