@@ -54,13 +54,16 @@ def read_spef(path, wanted):
                     header[key] = " ".join(words[1:])
                 elif key == "*NAME_MAP":
                     section = "map"
+                elif section == "map" and len(key) > 1 and key[1].isdigit():
+                    # map entries are '*N name', so they are read ahead of the other starred keywords
+                    if len(words) != 2:
+                        raise SpefError(f"{path} line {number}: unread name map entry {line.strip()!r}")
+                    names[key] = words[1]
                 elif key == "*D_NET":
                     net = Net(resolve(words[1]), float(words[2]))
                     section = None
                 elif key.startswith("*"):
                     section = None
-                elif section == "map":
-                    names[key] = words[1]
                 continue
             if key == "*END":
                 if wanted(net, header["*DELIMITER"]):
@@ -74,7 +77,14 @@ def read_spef(path, wanted):
                 if len(words) == 3:
                     net.caps.append((resolve(words[1]), float(words[2])))
                 elif len(words) == 4:
-                    net.caps.append((resolve(words[1]), float(words[3])))
+                    # a coupling capacitance names the nodes of both nets in either order: it is taken to
+                    # ground on the node of this net
+                    pins = {name for _, name, *_ in net.conns}
+                    own = [node for node in (resolve(words[1]), resolve(words[2]))
+                           if node in pins or node.startswith(net.name + header["*DELIMITER"])]
+                    if not own:
+                        raise SpefError(f"{path} line {number}: coupling capacitance on no node of {net.name}")
+                    net.caps.append((own[0], float(words[3])))
                 else:
                     raise SpefError(f"{path} line {number}: unread capacitance {line.strip()!r}")
             elif section == "*RES":
