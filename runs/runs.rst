@@ -127,3 +127,13 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 0
      - 7,778
+   * - r09
+     - top
+     - 97d3333 (flow), 4de59d1 (sign-off)
+     - GDS, sign-off
+     - -437.4 (sign-off)
+     - -35,430
+     - -68.2 FF func, -489.8 SS shift (sign-off)
+     - 0
+     - 86 router markers, 20 M5.S.2
+     - 3,833 (top level)
