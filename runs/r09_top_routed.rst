@@ -156,6 +156,9 @@ one corner and one mode a session, 5 to 6 min each:
   CHECK clock_skew_SS FAIL 236.1ps <=100ps
   CHECK flat_timing_func_FF FAIL -68.2ps >=0ps
   CHECK flat_timing_shift_FF FAIL -281.2ps >=0ps
+  CHECK flat_timing_capture_FF FAIL -68.2ps >=0ps
+  CHECK flat_timing_mbist_FF FAIL -68.2ps >=0ps
+  CHECK clock_skew_FF FAIL 169.3ps <=100ps
 
 At FF the check judges hold: -68.2 ps on 927 endpoints in func and -281.2 ps on 990 in shift. In shift at SS,
 setup reads -155.0 ps and hold -489.8 ps (105 endpoints). In func at SS, flat timing reads setup -679.2 ps on 2,556 endpoints and hold -34.6 ps on 47. Its worst path runs from the
@@ -176,8 +179,18 @@ Core-clock arrival at SS, func, per level (``clock_skew_SS``):
   u_lane3       8616     677.6     704.9     809.4     131.8
 
 The levels' means lie within 35.5 ps of each other, so the balance of the top's tree against the lanes' views
-holds; the 236 ps comes from the spread inside each level, the top's 207 ps most of all. The FF corner's capture and mbist
-sessions and its skew session had not ended when this record was written.
+holds at SS; the 236 ps comes from the spread inside each level, the top's 207 ps most of all. At FF
+(``clock_skew_FF``) the lanes' means lie 16.4 to 49.2 ps after the top's (457.9 ps), the spread is 136.4 ps
+inside the top and 62 to 63 ps inside a lane, and the skew reads 169.3 ps:
+
+::
+
+  level      registers       min      mean       max    spread
+  top           4152     386.3     457.9     522.7     136.4
+  u_lane0       8616     477.9     492.6     540.0      62.1
+  u_lane1       8616     492.2     507.1     555.6      63.3
+  u_lane2       8616     459.7     474.3     521.3      61.6
+  u_lane3       8616     461.9     476.5     523.6      61.8
 
 Scripts changed in this run:
 
