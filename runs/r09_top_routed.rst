@@ -126,6 +126,10 @@ The lane's gate-level runs (``signoff run --only bench,gatesim`` on the routed l
 16 once the bench judges the register port's reset rules from the second management-clock edge in reset
 (4de59d1); before that they failed from seed3 and all-ones starts at 1.237 ns.
 
+A full sign-off run of the routed lane on b0810c5 (``so_lane_r09``, with ``--record``) then read ``SIGNOFF
+OPEN dpr_lane``: 24 checks pass, gatesim among them, and only slack, clocks and electrical stay open, on their
+pending rows. Its figures in runs/signoff.csv are those of r08.
+
 The project's checks
 --------------------
 
