@@ -147,3 +147,13 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 0 router markers, DRC pass
      - 3,978 (top level)
+   * - r10p
+     - top
+     - f0a89b8 (r10's layout), limits of the specification copied
+     - power and ir checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power 168.98 mW; drop 2.61% VDD, 3.04% VSS

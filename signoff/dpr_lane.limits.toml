@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 135.648 x 162.0 um, the placed lane at 48% utilization and 1:1.19
+[[goal]]
+figure = "die_area_um2"
+max = 21976

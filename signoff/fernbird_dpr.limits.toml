@@ -14,8 +14,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+# the template banks; the lanes count with their own runs' power
 macro_mw.fakeram_256x128 = 5.0
-macro_mw.fakeram_256x64 = 3.0
 
 # core clock
 [[timing.clock]]
@@ -107,3 +107,8 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 650.376 x 210.128 um, from the lane outline, three 10.8 um channels and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 136663
