@@ -104,7 +104,9 @@ top/%:
 # top level, with the lane as a hardened block
 top: top-place top-timing
 
-top-synth: lane-abstract
+# The top is synthesized and floorplanned on the routed lane's views, so that its database holds
+# the obstructions and pins of the LEF that the lane was signed off with.
+top-synth: lane-views
 	$(TOP) synth
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count
 
@@ -122,8 +124,7 @@ top-timing: top-place
 top-images: top-place
 	QT_QPA_PLATFORM=offscreen $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/images.tcl RUN_LOG_NAME_STEM=3_images
 
-# From the clock tree on, the top reads the routed lane's views.
-top-cts: lane-views top-place
+top-cts: top-place
 	$(TOP) cts
 
 top-route: top-cts
@@ -159,8 +160,9 @@ ci-check: ci-flow
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_check.tcl RUN_LOG_NAME_STEM=3_scan_check \
 	  SCAN_CHECK_ODB=3_place.odb
 
-# the top's netlist for its early sign-off, on the views of the placed lane
-ci-top-synth: top-synth
+# the top's netlist for its early sign-off, on the views of the placed lane; it goes no further
+ci-top-synth: lane-abstract
+	$(TOP) synth
 
 # bump feed points for the top's static drop analysis, from its floorplan's grid
 .PHONY: bumps checks flat-timing

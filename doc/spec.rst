@@ -126,6 +126,43 @@ the lane's timing view, so that core-clock skew across both levels stays within 
 from the register tree about 40 ps early, so that the macros' 50 ps input hold is met mostly by skew rather
 than by hold buffers. The ``mgmt_clk`` and ``tck`` trees stay in the top's west column.
 
+Clock-tree plan
+^^^^^^^^^^^^^^^
+
+Both trees are built in the clock-tree stage of the flow (``flow/common/clock_pre.tcl``,
+``clock_post.tcl``, ``port_clocks.tcl``) and checked again at global route, where the wires' estimate follows
+the routed layers.
+
+- **Wire estimate.** The tree is routed on M4 and above; its wires are estimated with M5's resistance and
+  capacitance (``set_wire_rc -clock -layer M5``), not the platform's 51 ohm/um.
+- **Buffers.** LVT, like the flops: BUFx4f to BUFx8 at the leaves and BUFx12f in the trunk and at the root, 24
+  sinks at most and 20 um across a leaf.
+- **SRAMs.** Their clock pins leave the net while the tree is built, so that the builder does not give them a
+  tree of their own, and are then hung on a buffer of the register tree about 40 ps ahead of the registers.
+- **Leaf balancing.** Early leaves get a BUFx2 ahead of their driver, toward the 90th percentile of the
+  registers' arrivals, and leaves more than 12 ps late get a larger driver.
+- **Port registers.** Port budgets count from the registers' mean clock arrival, and every register on a port
+  path must lie within 5% of the period (41.65 ps) of it. Before timing repair, at the clock-tree stage and
+  again at global route, port registers of ``clk`` more than 20 ps early get a BUFx4f ahead of their clock
+  pins, one for each leaf net; a late leaf that the balancing delayed loses its balancing buffer; and other
+  late port registers move up one stage of the tree, three a net at most.
+- **Top trunk.** The builder's H-tree would put branch points over the lanes, so the top's trunk is placed by
+  hand: from the clock port into the west column, along both strips to their middles, and out to two taps
+  over each lane, at a quarter and three quarters of its width. The west column has a tap of its own, delayed
+  to the strips' taps. Each sink goes onto its nearest tap, and the builder makes the trees below the taps and
+  the clock gates.
+- **Lane clock pins.** They are held out of the top's tree and fed by a trunk of their own along the lanes'
+  north edges, one buffer for each pair of lanes. Delay buffers on the earlier side then bring the top's
+  registers and the lanes' registers, which sit the lane's mean latency (from its timing view) behind its pin,
+  to the same mean arrival.
+- **mgmt_clk for shift.** In shift, ``clk`` and ``mgmt_clk`` come in phase from the tester, and the register
+  port's fields pass from the management half to the core half on functional paths. The ``mgmt_clk`` tree is
+  therefore delayed to the register port's core registers by a chain of BUFx4f at its port, sized in the
+  clock-tree stage from the measured insertion delays (about 17 ps a buffer at SS), and mended on the
+  extracted wires by the routed-database ECO.
+- **Delay cells.** The HB delay cells serve hold repair only; setup and slew repair never place them
+  (``flow/common/repair.tcl``).
+
 Resets
 ^^^^^^
 
@@ -991,13 +1028,23 @@ Power
 The block has one supply pair. The lane's grid has M1 and M2 rails and M5 and M6 straps, with M5 straps also
 over the macros to take up their M4 supply pins, and the lane's supply pins are on M6. The top's rows have the
 same rails and straps, and the top adds M7 straps, which also carry signals and reach the lanes' M6 pins, and
-a mesh on M8 and M9 fed from bumps on a 48 um grid, VDD and VSS in a checkerboard. The die has room for 13 by 4
-bump sites. For sign-off the grid is centred on the die, with bump (i, j) at x = 37.188 + 48i and
-y = 33.064 + 48j um and VDD where i + j is even, so 26 bumps serve each rail. The final offset is set at chip
-integration. A bump feeds every M9 strap of its rail under its 16 um pad, at three points 6 um apart along each
-strap. ``make bumps`` writes these feed points from the floorplan's grid into the top's sign-off
-configuration. With 12 um strap pitch a pad covers two VDD straps but one VSS strap, so VSS has half as many
-feed points.
+a mesh on M8 and M9 fed from bumps on a 48 um grid, VDD and VSS in a checkerboard.
+
+The bump map takes as many bumps at the 48 um pitch as fit with their 16 um pads inside the outline: 14 by 5,
+centred on the die, with bump (i, j) at x = 13.188 + 48i and y = 9.064 + 48j um and VDD where i + j is even,
+so 35 bumps serve each rail. The final offset is set at chip integration. A bump feeds every M9 strap of its
+rail under its 16 um pad, at three points 6 um apart along each strap. ``make bumps`` writes these feed points
+from the floorplan's grid into the top's sign-off configuration.
+
+The mesh follows from the drop of r10, whose map had 13 by 4 bumps and M8 and M9 straps of 1.6 um at a 12 um
+pitch, about 13% of each layer a rail (runs r10p). The top dropped 16.5 mV on VDD and 19.2 mV on VSS, against
+12.6 mV, in the west column, which held the template banks and the register port and lay 21 um beyond the
+last bump column, and 12 to 13 mV in the channels between the lanes; elsewhere under 7 mV. Sign-off gives M7
+to M9 0.401 ohm a square, so a 1.6 um strap has 0.25 ohm a micron, and the current from a bump spreads along
+M9 and M8 before it reaches the M7 straps. M8 and M9 carry no signals, so they now take the rules' widest
+strap (2.0 um) at the spacing for long edges (1.0 um), a VDD and a VSS strap every 6 um, a third of each
+layer a rail: 2.5 times the conductance of r10's mesh. The extra bump column and row put a bump over the west
+column and along both strips.
 
 The static drop limit is 3% per rail at 1.25 times the power of sustained minimum-header traffic on all lanes.
 Static drop scales with current, so at the workload's own power the two levels share 3% / 1.25 = 2.4%. The top

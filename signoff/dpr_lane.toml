@@ -33,23 +33,25 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# port budgets, as the share of the core period spent at the top
+# port budgets, as the share of the core period spent at the top; an input's hold budget (the
+# first figure) is split with the top where the top's least arrival at FF allows it (the lane's
+# constraints, section on hold budgets, give the figures and their causes)
 [[timing.port]]
 name = "rst"
-input_pct = [0, 18]
+input_pct = [12.5, 18]
 
 [[timing.port]]
 name = ["hv_*", "oh_*"]
-input_pct = [0, 18]
+input_pct = [2.5, 18]
 output_pct = [0, 36]
 
 [[timing.port]]
 name = "tp_data"
-input_pct = [0, 74]
+input_pct = [5, 74]
 
 [[timing.port]]
 name = ["tp_beat", "tp_valid"]
-input_pct = [0, 50]
+input_pct = [1.5, 50]
 
 [[timing.port]]
 name = "tp_release"
@@ -67,7 +69,7 @@ output_pct = [0, 54]
 
 [[timing.port]]
 name = "scan_*"
-input_pct = [0, 72]
+input_pct = [30, 72]
 output_pct = [0, 30]
 
 [[timing.port]]

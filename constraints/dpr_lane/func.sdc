@@ -31,22 +31,34 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Hold budgets split with the top. An input's -min is the least time after the lane registers' mean
+# clock arrival at which the top can change it, so the lane needs hold delay only beyond that. Each
+# figure is held under the least arrival that flat timing of the top at FF read on the routed top of
+# r10 with the lane of r08 (ps after the lane's mean): rst 267.7, hv_ 25.9, oh_ 32.1, tp_data 60.8,
+# tp_valid 90.7, tp_beat 16.9, scan_in 489.7. Their causes: the lane resets leave a pipeline of
+# registers in the strips; the streams leave the top's input staging registers beside each lane;
+# tp_data leaves a template bank's read port (about 200 ps at FF); and every scan_in follows a lockup
+# latch, which passes its bit at the falling edge, half a period after the mean. dr_, bist_ and
+# pb_credit read down to -17.2 ps there and keep 0. Flat timing across both levels at FF checks these
+# budgets on every run.
+set hold_from_top_ps [dict create rst 100 stream 20 tp_data 40 tp_control 10]
+
 # lane reset, from the top's last lane reset register
 set_input_delay {*}$core -max [expr {0.18 * $clk_period}] [get_ports rst]
-set_input_delay {*}$core -min 0 [get_ports rst]
+set_input_delay {*}$core -min [dict get $hold_from_top_ps rst] [get_ports rst]
 
 # header vectors and original headers, to and from the top's input staging
 set stream_inputs [get_ports {hv_data* hv_meta* hv_last hv_valid oh_data* oh_last oh_valid}]
 set_input_delay {*}$core -max [expr {0.18 * $clk_period}] $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+set_input_delay {*}$core -min [dict get $hold_from_top_ps stream] $stream_inputs
 set_output_delay {*}$core -max [expr {0.36 * $clk_period}] [get_ports {hv_ready oh_ready}]
 set_output_delay {*}$core -min 0 [get_ports {hv_ready oh_ready}]
 
 # template beats, straight from a template bank
 set_input_delay {*}$core -max [expr {0.74 * $clk_period}] [get_ports tp_data*]
-set_input_delay {*}$core -min 0 [get_ports tp_data*]
+set_input_delay {*}$core -min [dict get $hold_from_top_ps tp_data] [get_ports tp_data*]
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {tp_beat* tp_valid}]
-set_input_delay {*}$core -min 0 [get_ports {tp_beat* tp_valid}]
+set_input_delay {*}$core -min [dict get $hold_from_top_ps tp_control] [get_ports {tp_beat* tp_valid}]
 set_output_delay {*}$core -max [expr {0.36 * $clk_period}] [get_ports tp_release]
 set_output_delay {*}$core -min 0 [get_ports tp_release]
 
@@ -73,7 +85,7 @@ set_output_delay {*}$core -min 0 [get_ports bist_fail*]
 
 # scan chains, between lockup latches that open on the falling edge
 set_input_delay {*}$core -max [expr {0.72 * $clk_period}] [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min [expr {0.30 * $clk_period}] [get_ports scan_in*]
 if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core -max [expr {0.72 * $clk_period}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]

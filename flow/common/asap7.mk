@@ -58,3 +58,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/clock_post.tcl
 export HOLD_SLACK_MARGIN = 6
+# port registers of clk are brought within 20 ps of the registers' mean before timing repair at
+# the clock-tree stage and at global route (port_clocks.tcl); sign-off allows 41.65 ps
+export PORT_CLOCK = clk
+export PORT_CLOCK_WINDOW = 20
+export PORT_CLOCK_HELD = scan_en test_mode

@@ -318,7 +318,8 @@ if { [llength $::block_clock_pins] > 0 } {
   }
 
   # pad the early side, a BUFx4f (about 16 ps, the mean of SS and FF) for each whole step of
-  # the gap, until the gaps of the corners average within 5 ps, so that the slow and the fast
+  # the gap, until the gaps of the corners average within 10 ps (r11: at 5 ps the last buffer
+  # overshot by 46 ps), so that the slow and the fast
   # corner miss by as much either way
   proc clock_gaps { clock_name pins block_latency } {
     set top [clock_means $clock_name]
@@ -354,7 +355,7 @@ if { [llength $::block_clock_pins] > 0 } {
         set pad_delay $measured
       }
     }
-    if { abs($gap) <= 5.0 } {
+    if { abs($gap) <= 10.0 } {
       break
     }
     set count [expr {max(1, int(abs($gap) / $pad_delay))}]
@@ -383,11 +384,23 @@ if { [llength $::block_clock_pins] > 0 } {
   global_connect
 }
 
+# A level's own clock alignment (CLOCK_ALIGN_TCL), on the built tree: at the top, the mgmt_clk
+# chain for shift.
+if { [info exists ::env(CLOCK_ALIGN_TCL)] && $::env(CLOCK_ALIGN_TCL) != "" } {
+  source $::env(CLOCK_ALIGN_TCL)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  clock_align $block
+  global_connect
+}
+
 # Port budgets count from the mean clock arrival, so the SDC is read again now that the
 # tree is built, before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::port_clock_parasitics placement
+source $::env(FLOW_COMMON)/repair.tcl
 repair_timing_helper
 detailed_placement

@@ -118,10 +118,12 @@ proc buffer_run { prefix net path } {
 # The top's own tree. The tree builder's H-tree puts branch points over the lanes, and the
 # buffers legalized into the strips then run their wires across the lanes and back. So the
 # top builds its trunk by hand: from the clock port into the west column, then along the
-# north and the south strip to their middles, and from there out to one tap over the middle
-# of each lane. The west column gets a tap of its own, delayed to the strips' taps. Every
-# sink of the port goes onto its nearest tap, and the builder makes the local trees below the
-# taps and the clock gates (-clk_nets), and the trees of the other clocks.
+# north and the south strip to their middles, and from there out to two taps over each lane, at
+# a quarter and three quarters of its width. The west column gets a tap of its own, delayed to
+# the strips' taps. Every sink of the port goes onto its nearest tap, and the builder makes the
+# local trees below the taps and the clock gates (-clk_nets), and the trees of the other clocks.
+# With one tap a lane (r10), the builder's leaves under a tap spanned up to 69 um of the strip,
+# and 26 clock pins saw 98.6 ps of slew at TT against 60.
 # the sinks of a clock port, through the buffers that placement put on its wire, which are
 # removed; the sinks come back disconnected
 proc port_sinks { port_net } {
@@ -179,6 +181,7 @@ if { [llength $::block_clock_pins] > 0 } {
     set lanes_y0 [expr {min($lanes_y0, [ord::dbu_to_microns [$box yMin]])}]
     set lanes_y1 [expr {max($lanes_y1, [ord::dbu_to_microns [$box yMax]])}]
     lappend centers [expr {($x0 + $x1) / 2}]
+    set lane_width [expr {$x1 - $x0}]
   }
   set centers [lsort -real $centers]
   set core [$block getCoreArea]
@@ -204,10 +207,13 @@ if { [llength $::block_clock_pins] > 0 } {
       lassign [buffer_run clkbuf_${side}_half$index $middle_net [list [list $x $y]]] half_net run
       incr count $run
       foreach center $part {
-        set tap_index [llength $taps]
-        lassign [buffer_run clkbuf_tap$tap_index $half_net [list [list $center $y]]] tap_net run
-        incr count $run
-        lappend taps [list $side $center $y $tap_net]
+        foreach offset [list [expr {-$lane_width / 4.0}] [expr {$lane_width / 4.0}]] {
+          set tap_x [expr {$center + $offset}]
+          set tap_index [llength $taps]
+          lassign [buffer_run clkbuf_tap$tap_index $half_net [list [list $tap_x $y]]] tap_net run
+          incr count $run
+          lappend taps [list $side $tap_x $y $tap_net]
+        }
       }
     }
   }

@@ -4,7 +4,8 @@
 #
 #   1. extraction of the routed wires, read for every corner
 #   2. the level's own edits (ECO_EDITS_TCL: eco_edits_physical, then eco_edits_timed, which sees
-#      the extracted parasitics), then slew, capacitance, setup and hold repair in the flow's mode
+#      the extracted parasitics), the port registers' clocks (port_clocks.tcl), then slew,
+#      capacitance, setup and hold repair in the flow's mode
 #   3. legalization, and global and detailed routing of every signal net afresh
 #   4. fill and supply connections again
 # The fill stage clears the route stage's variables, so the ECO has its own: ECO_GLOBAL_ROUTE_TCL,
@@ -118,6 +119,10 @@ if { [llength [info procs eco_edits_physical]] } {
 if { [llength [info procs eco_edits_timed]] } {
   eco_touch [eco_edits_timed $::eco_block]
 }
+# port registers of the main clock back within the window of the mean, on the extracted wires
+set ::port_clock_parasitics extracted
+source $::env(FLOW_COMMON)/port_clocks.tcl
+align_port_registers $::env(PORT_CLOCK) $::env(PORT_CLOCK_WINDOW)
 
 # Slew, capacitance and timing are repaired on the extracted parasitics, which see the routed nets
 # as sign-off does. A pass on placement estimates, tried for the nets that repair_design left
@@ -159,6 +164,16 @@ dict for {name net} $::eco_nets {
 }
 utl::info FLW 742 "ECO: $changed cells new, resized or moved, [dict size $::eco_nets] nets routed again"
 global_route -end_incremental
+
+# A database that needed no change keeps its routing.
+if { $changed == 0 && [dict size $::eco_nets] == 0 } {
+  utl::info FLW 744 "ECO: nothing to mend, the routing is kept"
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
 
 # Every signal net is routed afresh. Detailed routing over the wires that were kept read over
 # 500,000 markers in its first pass, on the top and on the lane alike.

@@ -6,13 +6,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
-# Group the loads by tile, put a buffer at each group's centre and move the group onto it.
+# Group the loads by tile, put a buffer at each group's centre and move the group onto it. A
+# tile with more than max_loads loads is cut into groups of at most that many, west to east.
 # Returns the input pins of the new buffers, the loads of the level above.
-proc buffer_level { block loads tile master level } {
-  set groups [dict create]
+proc buffer_level { block loads tile master level max_loads } {
+  set tiles [dict create]
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
+    dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" [list $x $iterm]
+  }
+  set groups [dict create]
+  dict for {key members} $tiles {
+    set members [lsort -integer -index 0 $members]
+    set parts [expr {([llength $members] + $max_loads - 1) / $max_loads}]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    for { set part 0 } { $part < $parts } { incr part } {
+      foreach member [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+        dict lappend groups $key,$part [lindex $member 1]
+      }
+    }
   }
   set inputs {}
   set index 0
@@ -39,11 +51,14 @@ proc buffer_level { block loads tile master level } {
   return $inputs
 }
 
+# In r08 the lane's leaves of 7.56 um tiles took up to 76 loads each, and a BUFx4f of RVT drove
+# their clock gates' SE pins at 0.359 ns at SS, over the 0.32 ns limit. Leaves now take 32 loads
+# at most, with LVT buffers like the flops and the clock tree.
 set loads [$scan_en_net getITerms]
 set leaf_inputs [buffer_level $block $loads [expr {round(7.56 * $dbu)}] \
-  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] 1]
+  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 1 32]
 set trunk_inputs [buffer_level $block $leaf_inputs [expr {round(30.24 * $dbu)}] \
-  [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] 2]
+  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] 2 24]
 foreach iterm $trunk_inputs {
   $iterm connect $scan_en_net
 }

@@ -399,6 +399,10 @@ foreach record $records {
 }
 close $chain_file
 
+# the scan ports get their buffers now that they are connected (port_buffers.tcl)
+source $::env(FLOW_COMMON)/port_buffers.tcl
+buffer_unbuffered_ports $block
+
 foreach summary $summaries {
   lassign $summary chain scan_in scan_out length lockups parity
   utl::info FLW 610 "scan chain $chain: $length flops, $lockups lockup latches, parity $parity"

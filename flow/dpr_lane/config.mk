@@ -27,6 +27,9 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# One site of padding either side of each cell in detailed placement leaves room for pin access
+# on M1 and M2, where r08's detailed routing met most of its markers; at 48% the core has it.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # clock
 # From the tree on, repair times both corners, SS for setup and FF for hold, with the SRAM

@@ -8,10 +8,13 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-# bump grid, centred on the die
+# bump grid, centred on the die: as many bumps at the 48 um pitch as fit with their 16 um pads
+# inside the outline (14 x 5). With one bump less each way (13 x 4), the west column and the
+# template banks lay 21 um beyond the last bump and dropped most (r10).
 set pitch 48.0
-set columns [expr {int(floor($die_width / $pitch))}]
-set rows [expr {int(floor($die_height / $pitch))}]
+set pad 16.0
+set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
 
@@ -33,7 +36,7 @@ set straps(VSS) [strap_centres $block VSS $dbu]
 
 # Each bump feeds the straps of its rail under a 16 um pad, at three points along each, since
 # a single point a bump overstates the drop through the thin M9.
-set pad_half 8.0
+set pad_half [expr {$pad / 2.0}]
 set points(VDD) {}
 set points(VSS) {}
 for {set column 0} {$column < $columns} {incr column} {

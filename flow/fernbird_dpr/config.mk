@@ -55,6 +55,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20
 export BLOCK_LATENCY = $(LANE_VIEWS)/dpr_lane
+# mgmt_clk is delayed to the register port's core registers for shift (clock_align.tcl)
+export CLOCK_ALIGN_TCL = $(BLOCK_DIR)/clock_align.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7

@@ -2,6 +2,7 @@
 # has to change and does nothing on a database that already has it.
 source $::env(BLOCK_DIR)/lane_edges.tcl
 source $::env(FLOW_COMMON)/scan_gate.tcl
+source $::env(BLOCK_DIR)/clock_align.tcl
 
 # The lanes' master keeps the obstructions of the LEF that the floorplan read. A top started on the
 # placed lane's abstract keeps those, while the routed lane's LEF is 29 nm wider on every layer. The
@@ -77,61 +78,8 @@ proc eco_edits_physical { block } {
   return [gate_first_lane_scan_inputs $block 8]
 }
 
-# In shift, clk and mgmt_clk come in phase from the tester, and the register port's fields pass
-# from the management half to the core half on the functional D pins, which the capture edge
-# times. The management tree (about 190 ps at SS) is delayed to the core registers of the
-# register port (about 790 ps), which r09 missed by 489.8 ps of hold in shift, with a chain of
-# BUFx4f at the port. The chain is measured at the slow corner; each buffer adds about 17 ps.
+# The mgmt_clk chain that the clock-tree stage sized (clock_align.tcl) is mended on the extracted
+# wires: a buffer more for each whole 17 ps that the management registers are still early.
 proc eco_edits_timed { block } {
-  set target [clock_register_mean clk {^u_regport[.]}]
-  set current [clock_register_mean mgmt_clk {.}]
-  set step 17.0
-  set count [expr {int(round(($target - $current) / $step))}]
-  utl::info FLW 731 [format "mgmt_clk registers at %.1f ps, core registers of the register port at %.1f ps: %d buffers" \
-    $current $target [expr {max(0, $count)}]]
-  if { $count <= 0 } {
-    return {}
-  }
-  set port [$block findBTerm mgmt_clk]
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin] + 2000, min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
-  set y [expr {max([$core yMin] + 2000, min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set nets {}
-  for { set i 0 } { $i < $count } { incr i } {
-    set loads {}
-    foreach iterm [[$port getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
-      -buffer_name clkbuf_mgmt_align -net_name clknet_mgmt_align
-  }
-  foreach iterm [[$port getNet] getITerms] {
-    lappend nets [$iterm getNet]
-  }
-  utl::info FLW 732 [format "mgmt_clk registers now at %.1f ps (unextracted chain)" [clock_register_mean mgmt_clk {.}]]
-  return $nets
-}
-
-# mean late clock arrival (the slow corner's) in ps of the registers of a clock whose names
-# match a pattern
-proc clock_register_mean { clock_name pattern } {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { ![regexp $pattern [[$iterm getInst] getName]] } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if { $count == 0 } {
-    utl::error FLW 733 "no registers of $clock_name match $pattern"
-  }
-  return [expr {$sum / $count}]
+  return [align_mgmt_clk $block 0]
 }

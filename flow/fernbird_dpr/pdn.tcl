@@ -13,8 +13,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 3.0
+# M8 and M9 carry no signals, so their straps take the rules' widest (2.0 um, M8.W.5 and M9.W.5)
+# at their spacing for long edges (1.0 um, M8.S.8), a pair every 6 um: a third of each layer for
+# each rail. With 1.6 um a 12 um, the top's drop at the bumps of r10 reached 16.5 mV on VDD and
+# 19.2 mV on VSS (2.6% and 3.0%) in the west column and 12 to 13 mV in the channels between the
+# lanes, where M7 and M8 spread the current from the bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,220 @@
+# Port registers at the mean. Port budgets count from the registers' mean clock arrival, and
+# sign-off holds every register on a port path within 5% of the period (41.65 ps) of that mean at
+# each corner. The tree builder and the leaf balancing of clock_post.tcl bring most registers
+# near the mean, but port registers on early or late leaves stayed up to 102 ps (the lane, r08)
+# and 123.3 ps (the top, r10) from it. This pass, run before timing repair at the clock-tree stage
+# and again at global route on the routed wires' estimate, measures each port register of a clock
+# at the slow corner against the mean of all of that clock's registers:
+#   - registers more than the window early get a chain of BUFx4f ahead of their clock pins, one
+#     chain for the early port registers of each leaf net, a buffer for each 17 ps of their mean
+#     shortfall, and more in the next round while still early;
+#   - a late leaf that the leaf balancing delayed (clkbuf_balance*, up to 40 ps where about 12
+#     were meant) loses that buffer;
+#   - other registers more than the window late move from their leaf net to the input net of the leaf's
+#     buffer, one stage earlier, where that buffer is a plain buffer; three a net and round at most,
+#     since moving all of them (1,482 in a trial on the lane) loaded the upper nets and made the
+#     spread worse.
+# Inputs held by case analysis in the main mode (PORT_CLOCK_HELD) start no port path. Callers set
+# ::port_clock_parasitics to placement, global_routing or extracted (the routed-database ECO, one
+# round on the extracted wires of the routing that it replaces). At global route only the delay buffers go
+# in: the global router keeps routes of the nets that a bypass or a move would change or remove, and
+# estimate_parasitics then crashed on a removed net (r11).
+proc port_clock_pins { clock_name } {
+  set clock [get_clocks $clock_name]
+  set registers [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    # standard-cell registers only: the SRAMs hang early on purpose, and the lanes' clock pins are
+    # balanced by their latency (clock_post.tcl)
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    dict set registers [[$iterm getInst] getName] $pin
+  }
+  set ports [dict create]
+  set block [ord::get_db_block]
+  # forward from the inputs through logic to registers' data pins; backward from the outputs
+  # through logic to the registers that drive them
+  foreach direction {forward backward} {
+    set seen [dict create]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { [lsearch -exact $::env(PORT_CLOCK_HELD) [$bterm getName]] >= 0 } {
+        continue
+      }
+      if { ($direction == "forward" && [$bterm getIoType] == "INPUT" && [get_clocks -quiet [$bterm getName]] == "") ||
+           ($direction == "backward" && [$bterm getIoType] == "OUTPUT") } {
+        lappend queue $net
+      }
+    }
+    while { [llength $queue] > 0 } {
+      set net [lindex $queue end]
+      set queue [lreplace $queue end end]
+      if { [dict exists $seen [$net getId]] } {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if { $direction == "forward" } {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+        } elseif { ![$iterm isOutputSignal] } {
+          continue
+        }
+        if { [dict exists $registers $name] } {
+          set clock_iterm [sta::sta_to_db_pin [dict get $registers $name]]
+          if { $direction == "backward" || $iterm != $clock_iterm } {
+            dict set ports $name [dict get $registers $name]
+          }
+          continue
+        }
+        if { [[$inst getMaster] isBlock] } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if { $other_net == "NULL" || [$other_net getSigType] != "SIGNAL" } {
+            continue
+          }
+          if { ($direction == "forward" && [$other isOutputSignal]) ||
+               ($direction == "backward" && [$other isInputSignal]) } {
+            lappend queue $other_net
+          }
+        }
+      }
+    }
+  }
+  return [list $registers $ports]
+}
+
+proc port_clock_spread { clock_name } {
+  lassign [port_clock_pins $clock_name] registers ports
+  set sum 0.0
+  dict for {name pin} $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / max(1, [dict size $registers])}]
+  set low 1e9
+  set high -1e9
+  dict for {name pin} $ports {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $mean $low $high [dict size $ports] $registers $ports]
+}
+
+proc leaf_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc align_port_registers { clock_name window } {
+  set block [ord::get_db_block]
+  set delayed 0
+  set moved 0
+  set bypassed 0
+  set rounds [expr {$::port_clock_parasitics == "extracted" ? 1 : 4}]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    lassign [port_clock_spread $clock_name] mean low high count registers ports
+    utl::info FLW 421 [format "port registers of %s, round %d: %d at %.1f to %.1f ps, register mean %.1f ps (window %.1f)" \
+      $clock_name $round $count $low $high $mean $window]
+    set early [dict create]
+    set late {}
+    set bypass [dict create]
+    set added [dict create]
+    set changes 0
+    dict for {name pin} $ports {
+      set arrival [get_property $pin arrival_max_rise]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $arrival < $mean - $window } {
+        dict lappend early [[$iterm getNet] getName] $pin
+      } elseif { $arrival > $mean + $window && $::port_clock_parasitics != "global_routing" } {
+        set driver [leaf_driver $iterm]
+        if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+          continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        if { $upper == "NULL" } {
+          continue
+        }
+        # a leaf that the balancing delayed too far loses its balancing buffer
+        set above [leaf_driver [$driver findITerm A]]
+        if { $above != "" && [string match clkbuf_balance* [$above getName]] } {
+          dict set bypass [$above getName] $above
+          continue
+        }
+        dict incr added [$upper getName]
+        if { [dict get $added [$upper getName]] <= 3 } {
+          lappend late [list $iterm $upper]
+        }
+      }
+    }
+    dict for {net_name pins} $early {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set n [llength $pins]
+      # a chain of buffers of about 17 ps each at SS, for the group's mean shortfall
+      set shortfall 0.0
+      foreach pin $pins {
+        set shortfall [expr {$shortfall + $mean - [get_property $pin arrival_max_rise]}]
+      }
+      set count [expr {max(1, int(round($shortfall / $n / 17.0)))}]
+      set location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]]
+      for { set i 0 } { $i < $count } { incr i } {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
+          -buffer_name clkbuf_port -net_name clknet_port
+        incr delayed
+      }
+      incr changes
+    }
+    # the bypasses and moves go last, since the buffers above are inserted on the estimated wires
+    dict for {name inst} $bypass {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { $iterm != [$inst findITerm Y] } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr bypassed
+      incr changes
+    }
+    foreach move $late {
+      lassign $move iterm upper
+      $iterm disconnect
+      $iterm connect $upper
+      incr moved
+      incr changes
+    }
+    if { $changes == 0 } {
+      break
+    }
+    if { $::port_clock_parasitics == "extracted" } {
+      break
+    }
+    estimate_parasitics -$::port_clock_parasitics
+  }
+  lassign [port_clock_spread $clock_name] mean low high count registers ports
+  utl::info FLW 422 [format "port registers of %s: %d delay buffers, %d balancing buffers taken out, %d registers moved up a stage, now %.1f to %.1f ps against a mean of %.1f ps" \
+    $clock_name $delayed $bypassed $moved $low $high $mean]
+}
