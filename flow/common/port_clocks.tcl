@@ -8,8 +8,8 @@
 #   - registers more than the window early get a chain of BUFx4f ahead of their clock pins, one
 #     chain for the early port registers of each leaf net, a buffer for each 17 ps of their mean
 #     shortfall, and more in the next round while still early;
-#   - a late leaf that the leaf balancing delayed (clkbuf_balance*, up to 40 ps where about 12
-#     were meant) loses that buffer;
+#   - a late leaf that the leaf balancing delayed (clkbuf_balance*, up to 40 ps each where about
+#     12 were meant, and up to four in a chain) loses as many of them as its lateness takes;
 #   - other registers more than the window late move from their leaf net to the input net of the leaf's
 #     buffer, one stage earlier, where that buffer is a plain buffer; three a net and round at most,
 #     since moving all of them (1,482 in a trial on the lane) loaded the upper nets and made the
@@ -149,10 +149,22 @@ proc align_port_registers { clock_name window } {
         if { $upper == "NULL" } {
           continue
         }
-        # a leaf that the balancing delayed too far loses its balancing buffer
+        # a leaf that the balancing delayed too far loses as many of its balancing buffers as
+        # its lateness takes, nearest first
+        set chain {}
         set above [leaf_driver [$driver findITerm A]]
-        if { $above != "" && [string match clkbuf_balance* [$above getName]] } {
-          dict set bypass [$above getName] $above
+        while { $above != "" && [string match clkbuf_balance* [$above getName]] } {
+          lappend chain $above
+          set above [leaf_driver [$above findITerm A]]
+        }
+        if { [llength $chain] > 0 } {
+          set top_input [get_property [sta::find_pin [[lindex $chain end] getName]/A] arrival_max_rise]
+          set leaf_input [get_property [sta::find_pin [$driver getName]/A] arrival_max_rise]
+          set step [expr {max(1.0, ($leaf_input - $top_input) / [llength $chain])}]
+          set count [expr {max(1, min([llength $chain], int(round(($arrival - $mean) / $step))))}]
+          foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+            dict set bypass [$inst getName] $inst
+          }
           continue
         }
         dict incr added [$upper getName]
