@@ -17,6 +17,7 @@ columns stay empty until the clock tree and routing are run.
      - overflow
      - DRC
      - cell area (um2)
+     - wall time
    * - r01
      - lane, N = 16, 12, 10
      - a08ef01
@@ -27,6 +28,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 6,675 / 6,298 / 6,112
+     - \-
    * - r02 (N = 16)
      - lane
      - a08ef01
@@ -37,6 +39,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 
+     - \-
    * - r02
      - lane
      - 3c228fb
@@ -47,6 +50,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 6,750
+     - \-
    * - r03
      - top
      - before a3879af
@@ -57,6 +61,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 
+     - \-
    * - r04
      - top
      - a3879af
@@ -67,6 +72,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 3,092
+     - \-
    * - r05
      - lane
      - fcaf74a
@@ -77,6 +83,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 
+     - \-
    * - r05
      - top
      - fcaf74a
@@ -87,6 +94,7 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - 3,221
+     - \-
    * - r06
      - lane, chains not stitched
      - aa3ba62 (flow), r05 placement
@@ -97,6 +105,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 0
      - 7,367
+     - \-
    * - r07
      - lane
      - 304b455
@@ -107,6 +116,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - \-
      - 
+     - \-
    * - r07
      - top
      - 304b455
@@ -117,6 +127,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - \-
      - 
+     - \-
    * - r08
      - lane
      - 304b455 (flow), b2ccd78 (sign-off)
@@ -127,6 +138,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 0
      - 7,778
+     - detailed route 2 h 39 min (12 threads); GRT 13 min, CTS 8 min
    * - r09
      - top
      - 97d3333 (flow), 4de59d1 (sign-off)
@@ -137,6 +149,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 86 router markers, 20 M5.S.2
      - 3,833 (top level)
+     - detailed route 1 h 27 min; GRT 7 min without repair, CTS 11 min
    * - r10
      - top
      - e911479 (ECO), sign-off on e911479
@@ -147,6 +160,7 @@ columns stay empty until the clock tree and routing are run.
      - 0
      - 0 router markers, DRC pass
      - 3,978 (top level)
+     - ECO 1 h 18 min, its routing 14 threads
    * - r10p
      - top
      - f0a89b8 (r10's layout), limits of the specification copied
@@ -157,3 +171,27 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - power 168.98 mW; drop 2.61% VDD, 3.04% VSS
+     - power 8 min, ir 19 min
+   * - r11
+     - lane, clean build
+     - 4cfe1ac
+     - GDS, views, sign-off
+     - -20.9 (sign-off)
+     - -129
+     - -10.9 SS, -3.9 FF func, -11.5 FF shift (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 7,776
+     - synthesis 4 min, floorplan 2, placement 13, clock tree 13, global route 11, detailed route 2 h 10 min
+       (12 threads), finishing 9, views 5, sign-off 26
+   * - r11t
+     - top trial on r08's lane views
+     - 4cfe1ac
+     - global route
+     - -144.6 (global route)
+     - -575
+     - -37.0 (global route)
+     - 0
+     - \-
+     - 
+     - synthesis 1 min, floorplan 3, placement 17, clock tree 9, global route 1 h 10 min
