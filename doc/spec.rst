@@ -145,7 +145,12 @@ the routed layers.
   path must lie within 5% of the period (41.65 ps) of it. Before timing repair, at the clock-tree stage and
   again at global route, port registers of ``clk`` more than 20 ps early get a BUFx4f ahead of their clock
   pins, one for each leaf net; a late leaf that the balancing delayed loses its balancing buffer; and other
-  late port registers move up one stage of the tree, three a net at most.
+  late port registers move up one stage of the tree, three a net at most, and only where the buffer above
+  stands within 15 um of them. The routed-database ECO runs the pass once more on the extracted wires,
+  where a leaf behind the pass's own BUFx4f chain that came out late loses as many of those buffers as its
+  lateness takes, while its earliest register stays inside the window.
+- **Clock pin slew.** In the routed-database ECO, register clock pins over 60 ps at SS get a BUFx4f of their
+  own at the centroid of those on the same net (sign-off holds them to 60 ps at TT).
 - **Top trunk.** The builder's H-tree would put branch points over the lanes, so the top's trunk is placed by
   hand: from the clock port into the west column, along both strips to their middles, and out to two taps
   over each lane, at a quarter and three quarters of its width. The west column has a tap of its own, delayed
@@ -162,6 +167,10 @@ the routed layers.
   extracted wires by the routed-database ECO.
 - **Delay cells.** The HB delay cells serve hold repair only; setup and slew repair never place them
   (``flow/common/repair.tcl``).
+- **Scan enable hold.** The flow times the main mode, where ``scan_en`` is held low, so each hold repair (at
+  the clock-tree stage, at global route and in the routed-database ECO) is followed by one more with
+  ``scan_en`` free, at its shift budget's minimum of 0 ps after the registers' mean, for its hold into the
+  SE pins.
 
 Resets
 ^^^^^^

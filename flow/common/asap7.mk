@@ -63,3 +63,17 @@ export HOLD_SLACK_MARGIN = 6
 export PORT_CLOCK = clk
 export PORT_CLOCK_WINDOW = 20
 export PORT_CLOCK_HELD = scan_en test_mode
+
+# routed-database ECO, in the fill stage (flow/common/eco.tcl): repair on the extracted wires, leaf
+# buffers for slow clock pins, the port registers' clocks and scan_en's hold, then routing again
+export POST_DENSITY_FILL_TCL = $(FLOW_COMMON)/eco.tcl
+export ECO_GLOBAL_ROUTE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
+export ECO_HOLD_MARGIN = 6
+# every signal net routed afresh after the ECO (eco_route.tcl)
+export ECO_ROUTE_ALL = 1
+# Far loads of nets still over the slew limit get a buffer every 50 um (the top's reset bypass).
+export ECO_CHAIN_PITCH = 50
+# register clock pins over 60 ps at SS get a leaf buffer (sign-off: 60 ps at TT)
+export ECO_CLOCK_SLEW = 60

@@ -4,12 +4,15 @@
 #
 #   1. extraction of the routed wires, read for every corner
 #   2. the level's own edits (ECO_EDITS_TCL: eco_edits_physical, then eco_edits_timed, which sees
-#      the extracted parasitics), the port registers' clocks (port_clocks.tcl), then slew,
-#      capacitance, setup and hold repair in the flow's mode
-#   3. legalization, and global and detailed routing of every signal net afresh
-#   4. fill and supply connections again
+#      the extracted parasitics), leaf buffers for slow register clock pins, the port registers'
+#      clocks (port_clocks.tcl), then slew, capacitance, setup and hold repair in the flow's mode,
+#      and hold repair once more with scan_en free
+#   3. legalization, the changed nets unrouted, and the database written as 6_eco_placed.odb
+#   4. routing, fill and supply connections in a session of its own (eco_route.tcl), which writes
+#      6_1_fill.odb
 # The fill stage clears the route stage's variables, so the ECO has its own: ECO_GLOBAL_ROUTE_TCL,
-# ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_HOLD_MARGIN (ps) and ECO_CHAIN_PITCH (um).
+# ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_ROUTE_ALL, ECO_HOLD_MARGIN (ps), ECO_CHAIN_PITCH (um)
+# and ECO_CLOCK_SLEW (ps).
 set ::eco_block [ord::get_db_block]
 set ::eco_nets [dict create]
 utl::info FLW 740 "ECO on [$::eco_block getName]"
@@ -88,6 +91,33 @@ proc eco_chain_slow_nets { } {
   utl::info FLW 745 "chain buffers: $inserted on [dict size $drivers] nets over the slew limit"
 }
 
+# Registers' clock pins over ECO_CLOCK_SLEW (ps, at the slow corner) get a BUFx4f of their own at
+# the centroid of those on the same net, as a new leaf. Sign-off holds clock pins to 60 ps at TT;
+# in the routed lane of r11, three port registers that the port pass had moved onto a trunk net
+# read 178.6 ps at TT and 191.7 ps at SS. pin_centroid is port_clocks.tcl's, which the ECO's global
+# route script has sourced through repair.tcl.
+proc eco_clock_slew { } {
+  set limit $::env(ECO_CLOCK_SLEW)
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_property $pin slew_max_rise] > $limit } {
+      dict lappend groups [[$iterm getNet] getName] $pin
+    }
+  }
+  set inserted 0
+  dict for {net_name pins} $groups {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [pin_centroid $pins] \
+      -buffer_name clkbuf_slew -net_name clknet_slew
+    eco_touch [list [$::eco_block findNet $net_name]]
+    incr inserted
+  }
+  utl::info FLW 746 "clock slew: $inserted leaf buffers for register clock pins over $limit ps"
+}
+
 if { [env_var_exists_and_non_empty ECO_EDITS_TCL] } {
   source $::env(ECO_EDITS_TCL)
 }
@@ -119,10 +149,16 @@ if { [llength [info procs eco_edits_physical]] } {
 if { [llength [info procs eco_edits_timed]] } {
   eco_touch [eco_edits_timed $::eco_block]
 }
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  eco_clock_slew
+}
 # port registers of the main clock back within the window of the mean, on the extracted wires
 set ::port_clock_parasitics extracted
 source $::env(FLOW_COMMON)/port_clocks.tcl
 align_port_registers $::env(PORT_CLOCK) $::env(PORT_CLOCK_WINDOW)
+foreach name $::port_clock_touched {
+  eco_touch [list [$::eco_block findNet $name]]
+}
 
 # Slew, capacitance and timing are repaired on the extracted parasitics, which see the routed nets
 # as sign-off does. A pass on placement estimates, tried for the nets that repair_design left
@@ -138,6 +174,8 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# the scan enable into the SE pins, as sign-off times it in shift (repair.tcl)
+::scan_enable_hold [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose]
 eco_report "repaired, unextracted new wires"
 
 detailed_placement
@@ -175,23 +213,12 @@ if { $changed == 0 && [dict size $::eco_nets] == 0 } {
   return
 }
 
-# Every signal net is routed afresh. Detailed routing over the wires that were kept read over
-# 500,000 markers in its first pass, on the top and on the lane alike.
-foreach net [$::eco_block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+# The nets that changed were unrouted above. Routing follows in a session of its own (eco_route.tcl),
+# which writes 6_1_fill.odb.
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_COMMON)/eco_route.tcl \
+  >@ stdout 2>@ stderr
+if { ![file exists $::env(RESULTS_DIR)/6_1_fill.odb] ||
+     [file mtime $::env(RESULTS_DIR)/6_1_fill.odb] < [file mtime $::env(RESULTS_DIR)/6_eco_placed.odb] } {
+  utl::error FLW 747 "the ECO's routing session wrote no 6_1_fill.odb"
 }
-global_route -verbose
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement -verbose
-if { ![design_is_routed] } {
-  utl::error FLW 743 "the ECO left unrouted nets"
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb

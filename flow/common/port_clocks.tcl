@@ -8,10 +8,14 @@
 #   - registers more than the window early get a chain of BUFx4f ahead of their clock pins, one
 #     chain for the early port registers of each leaf net, a buffer for each 17 ps of their mean
 #     shortfall, and more in the next round while still early;
+#   - a leaf behind this pass's own delay chain that came out late (the routed lane of r11: reset_q
+#     56 ps late behind two BUFx4f on a leaf 34 um wide) loses as many of those buffers as its
+#     lateness takes, while its earliest register stays inside the window;
 #   - a late leaf that the leaf balancing delayed (clkbuf_balance*, up to 40 ps each where about
 #     12 were meant, and up to four in a chain) loses as many of them as its lateness takes;
 #   - other registers more than the window late move from their leaf net to the input net of the leaf's
-#     buffer, one stage earlier, where that buffer is a plain buffer; three a net and round at most,
+#     buffer, one stage earlier, where that buffer is a plain buffer whose own driver stands within
+#     15 um of the register; three a net and round at most,
 #     since moving all of them (1,482 in a trial on the lane) loaded the upper nets and made the
 #     spread worse.
 # Inputs held by case analysis in the main mode (PORT_CLOCK_HELD) start no port path. Callers set
@@ -111,6 +115,19 @@ proc port_clock_spread { clock_name } {
   return [list $mean $low $high [dict size $ports] $registers $ports]
 }
 
+# the centroid of STA pins, in um, for insert_buffer -location
+proc pin_centroid { pins } {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set n [llength $pins]
+  return [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]]
+}
+
 proc leaf_driver { iterm } {
   foreach other [[$iterm getNet] getITerms] {
     if { [$other isOutputSignal] } {
@@ -122,6 +139,8 @@ proc leaf_driver { iterm } {
 
 proc align_port_registers { clock_name window } {
   set block [ord::get_db_block]
+  # names of the nets whose loads this pass changes, for a caller that routes only what changed
+  set ::port_clock_touched {}
   set delayed 0
   set moved 0
   set bypassed 0
@@ -133,6 +152,7 @@ proc align_port_registers { clock_name window } {
     set early [dict create]
     set late {}
     set bypass [dict create]
+    set port_leaves [dict create]
     set added [dict create]
     set changes 0
     dict for {name pin} $ports {
@@ -148,6 +168,47 @@ proc align_port_registers { clock_name window } {
         set upper [[$driver findITerm A] getNet]
         if { $upper == "NULL" } {
           continue
+        }
+        # a leaf behind this pass's own delay chain (clkbuf_port*) that came out late on the
+        # routed wires loses as many of the chain's buffers as its lateness takes, nearest first,
+        # and no more than keeps the leaf's earliest register inside the window
+        if { [string match clkbuf_port* [$driver getName]] } {
+          set leaf [[$driver findITerm Y] getNet]
+          if { [dict exists $port_leaves [$leaf getName]] } {
+            if { [dict get $port_leaves [$leaf getName]] > 0 } {
+              continue
+            }
+          } else {
+            set chain [list $driver]
+            set above [leaf_driver [$driver findITerm A]]
+            while { $above != "" && [string match clkbuf_port* [$above getName]] } {
+              lappend chain $above
+              set above [leaf_driver [$above findITerm A]]
+            }
+            set earliest $arrival
+            set latest $arrival
+            foreach load [$leaf getITerms] {
+              set load_name [[$load getInst] getName]
+              if { [dict exists $registers $load_name] } {
+                set load_arrival [get_property [dict get $registers $load_name] arrival_max_rise]
+                set earliest [expr {min($earliest, $load_arrival)}]
+                set latest [expr {max($latest, $load_arrival)}]
+              }
+            }
+            set top_input [get_property [sta::find_pin [[lindex $chain end] getName]/A] arrival_max_rise]
+            set step [expr {max(1.0, ($earliest - $top_input) / [llength $chain])}]
+            set count [expr {min([llength $chain], int(ceil(($latest - $mean - $window) / $step)))}]
+            while { $count > 0 && $earliest - $count * $step < $mean - $window } {
+              incr count -1
+            }
+            foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+              dict set bypass [$inst getName] $inst
+            }
+            dict set port_leaves [$leaf getName] $count
+            if { $count > 0 } {
+              continue
+            }
+          }
         }
         # a leaf that the balancing delayed too far loses as many of its balancing buffers as
         # its lateness takes, nearest first
@@ -167,6 +228,24 @@ proc align_port_registers { clock_name window } {
           }
           continue
         }
+        # only onto an upper net whose driver is near: moved onto a trunk net, three registers of
+        # the routed lane of r11 hung 39 um from its BUFx12f among 18 loads over 70 um, at 178.6 ps
+        # of clock slew at TT against 60
+        set upper_driver [leaf_driver [$driver findITerm A]]
+        if { $upper_driver == "" } {
+          continue
+        }
+        lassign [$iterm getAvgXY] found rx ry
+        set ux $rx
+        set uy $ry
+        foreach output [$upper_driver getITerms] {
+          if { [$output isOutputSignal] } {
+            lassign [$output getAvgXY] found ux uy
+          }
+        }
+        if { abs($ux - $rx) + abs($uy - $ry) > [ord::microns_to_dbu 15] } {
+          continue
+        }
         dict incr added [$upper getName]
         if { [dict get $added [$upper getName]] <= 3 } {
           lappend late [list $iterm $upper]
@@ -174,13 +253,6 @@ proc align_port_registers { clock_name window } {
       }
     }
     dict for {net_name pins} $early {
-      set sum_x 0
-      set sum_y 0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
       set n [llength $pins]
       # a chain of buffers of about 17 ps each at SS, for the group's mean shortfall
       set shortfall 0.0
@@ -188,7 +260,7 @@ proc align_port_registers { clock_name window } {
         set shortfall [expr {$shortfall + $mean - [get_property $pin arrival_max_rise]}]
       }
       set count [expr {max(1, int(round($shortfall / $n / 17.0)))}]
-      set location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]]
+      set location [pin_centroid $pins]
       for { set i 0 } { $i < $count } { incr i } {
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
           -buffer_name clkbuf_port -net_name clknet_port
@@ -206,6 +278,7 @@ proc align_port_registers { clock_name window } {
           $iterm connect $input
         }
       }
+      lappend ::port_clock_touched [$input getName]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr bypassed
@@ -213,6 +286,7 @@ proc align_port_registers { clock_name window } {
     }
     foreach move $late {
       lassign $move iterm upper
+      lappend ::port_clock_touched [$upper getName] [[$iterm getNet] getName]
       $iterm disconnect
       $iterm connect $upper
       incr moved

@@ -65,15 +65,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # taken as not converging and is finished with its markers for the record.
 export DETAILED_ROUTE_END_ITERATION = 8
 
-# routed-database ECO, in the fill stage (flow/common/eco.tcl, with the edits of eco_edits.tcl)
-export POST_DENSITY_FILL_TCL = $(FLOW_COMMON)/eco.tcl
+# the top's own edits in the routed-database ECO (asap7.mk, eco_edits.tcl)
 export ECO_EDITS_TCL = $(BLOCK_DIR)/eco_edits.tcl
-export ECO_GLOBAL_ROUTE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
-export ECO_FILL_CELLS = $(FILL_CELLS)
-export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
-export ECO_HOLD_MARGIN = 6
-# Far loads of nets still over the slew limit get a buffer every 50 um (the reset bypass).
-export ECO_CHAIN_PITCH = 50
 # M5 straps keep 0.5 um from the lanes' south and north edges (lane_edges.tcl)
 export LANE_STRAP_CLEARANCE = 0.5
 

@@ -1,0 +1,31 @@
+# Routing of the routed-database ECO (eco.tcl), in a session of its own: the ECO writes its repaired
+# and legalized database with the changed nets unrouted (6_eco_placed.odb), and this session routes
+# it, fills it and writes 6_1_fill.odb.
+#
+# Every signal net is routed afresh (ECO_ROUTE_ALL = 1, as the levels' configurations set it), or, with
+# ECO_ROUTE_ALL = 0, only the unrouted nets beside the wires that were kept. Routing beside the kept
+# wires read 278,000 to 533,000 markers at 20 to 40% of the first pass in r10, and 739,962 at 30% in
+# the lane's ECO of r12, in the ECO's own session and in this one alike, though a probe that read the
+# routed lane of r11, unrouted 200 nets and routed them with no other change read 815 at 30% (the
+# lane's first routing: 4,165). The cause of the difference is not known.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_placed.odb 5_route.sdc
+if { ![env_var_equals ECO_ROUTE_ALL 0] } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+source $::env(ECO_GLOBAL_ROUTE_TCL)
+global_route -verbose
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+if { ![design_is_routed] } {
+  utl::error FLW 743 "the ECO left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
