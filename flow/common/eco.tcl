@@ -2,7 +2,7 @@
 # that the stage has loaded, and written as its result, 6_1_fill.odb. The final report, the GDS and
 # the views then follow as usual.
 #
-#   1. extraction of the routed wires, read for every corner
+#   1. extraction of the routed wires in a session of its own (eco_extract.tcl), read for every corner
 #   2. the level's own edits (ECO_EDITS_TCL: eco_edits_physical, then eco_edits_timed, which sees
 #      the extracted parasitics), leaf buffers for slow register clock pins, the port registers'
 #      clocks (port_clocks.tcl), then slew, capacitance, setup and hold repair in the flow's mode,
@@ -123,11 +123,10 @@ if { [env_var_exists_and_non_empty ECO_EDITS_TCL] } {
 }
 remove_fillers
 
-# the routed wires, extracted once and read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-file delete $::env(DESIGN_NAME).totCap
+# the routed wires, extracted once in a session of its own (eco_extract.tcl) and read for each corner
+file delete -force $::env(RESULTS_DIR)/6_eco.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_COMMON)/eco_extract.tcl \
+  >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
