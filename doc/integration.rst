@@ -414,36 +414,37 @@ minimum-header traffic, taken at the workload's own power (Fernbird-DPR specific
      - 168.98 mW
      - \-
      - r10p, on the layout of r10 with the lane of r08
+   * - power at SS under the sustained workload, the top's own cells and template banks
+     - 44.99 mW
+     - \-
+     - r12, on the top routed once with the lane of r11
    * - power at SS under the sustained workload, lane
-     - 31.08 mW
+     - 31.10 mW
      - \-
-     - r08
+     - r11
    * - static drop, top, VDD
-     - 2.61% (16.5 mV, at template bank 0)
+     - 0.64% (4.04 mV)
      - 2.0%
-     - r10p, 13 x 4 bumps and the mesh of r10
+     - r12, 14 x 5 bumps and the M8 and M9 mesh at a third of each layer a rail
    * - static drop, top, VSS
-     - 3.04% (19.2 mV, at template bank 2)
+     - 0.69% (4.37 mV)
      - 2.0%
-     - r10p, 13 x 4 bumps and the mesh of r10
+     - r12, as above
    * - static drop, lane
-     - 0.25% (1.59 mV)
+     - 0.28% (1.79 mV) VDD, 0.27% VSS
      - 0.4%
-     - r08
-   * - static drop of both levels summed
-     - not measured
-     - 2.4%
-     - \-
+     - r11
+   * - static drop of both levels summed, at 1.25 times the workload
+     - 1.157% VDD, 1.204% VSS
+     - 3%
+     - scripts/ir_drop.py on r11's lane and r12's top
 
 Every figure in this table is an estimate, since the SRAM macros have typical views only. The macros are
-counted at 5 mW for each 256x128 and 3 mW for each 256x64 at one access a cycle. The top's drop was taken
-with a map of 13 x 4 bumps (156 VDD and 78 VSS feed points) and the mesh of r10, and was worst in the west
-column, which lay 21 um beyond the last bump column, and in the channels between the lanes. The grid and the
-bump map have changed since, and the drop on the current grid has not been measured in a recorded run. The
-trial r11t took the top to global routing on that grid, but it was not routed to completion and its record
-gives no drop. The drop is measured by the power and ir checks of ``signoff run`` on the routed top, which
-``make signoff`` runs after ``make top-views``, and the summed drop of both levels is then formed by
-``scripts/ir_drop.py``.
+counted at 5 mW for each 256x128 and 3 mW for each 256x64 at one access a cycle. The top's drop of r12 was
+taken with the 14 x 5 bump map (315 VDD and 210 VSS feed points) on the top routed once, before its ECO, in
+a sign-off run that left drc out and was not recorded; r10's mesh and 13 x 4 map had read 2.61% and 3.04%.
+The drop is measured by the power and ir checks of ``signoff run`` on the routed top, which ``make signoff``
+runs after ``make top-views``, and the summed drop of both levels is then formed by ``scripts/ir_drop.py``.
 
 Routing layers
 --------------

@@ -1053,7 +1053,9 @@ to M9 0.401 ohm a square, so a 1.6 um strap has 0.25 ohm a micron, and the curre
 M9 and M8 before it reaches the M7 straps. M8 and M9 carry no signals, so they now take the rules' widest
 strap (2.0 um) at the spacing for long edges (1.0 um), a VDD and a VSS strap every 6 um, a third of each
 layer a rail: 2.5 times the conductance of r10's mesh. The extra bump column and row put a bump over the west
-column and along both strips.
+column and along both strips. On the top of r12 the mesh and bump map dropped 4.04 mV (0.64%) on VDD and
+4.37 mV (0.69%) on VSS, and with the lane of r11 the summed drop at 1.25 times the workload is 1.157% and
+1.204% against 3% (estimates, from the typical-only SRAM views).
 
 The static drop limit is 3% per rail at 1.25 times the power of sustained minimum-header traffic on all lanes.
 Static drop scales with current, so at the workload's own power the two levels share 3% / 1.25 = 2.4%. The top

@@ -195,3 +195,27 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - 
      - synthesis 1 min, floorplan 3, placement 17, clock tree 9, global route 1 h 10 min
+   * - r12
+     - lane, ECO on r11's routed lane
+     - 0abec7b
+     - ECO, every net routed again, GDS, sign-off of slack, clocks, electrical, routing
+     - -38.0 (sign-off)
+     - -334
+     - -12.7 SS, -26.1 FF func (sign-off)
+     - 0
+     - 0 router markers
+     - 
+     - ECO repair 21 min, its routing 2 h 29 min (8 threads, beside the top's), finishing 10, views 5,
+       sign-off 39
+   * - r12
+     - top, clean build on r11's lane views
+     - 0abec7b
+     - GDS, views, sign-off without drc and the RTL-only checks
+     - -177.5 (sign-off)
+     - -16,820
+     - -41.4 SS, -70.3 FF func (sign-off)
+     - 0
+     - 0 router markers
+     - 3,904 (top level)
+     - synthesis 1 min, floorplan 2, placement 11, clock tree 8, global route 6 (without repair; 83 min with
+       it, stopped), detailed route 1 h 48 min (10 threads), finishing and views 20, sign-off 42 without drc
