@@ -149,7 +149,11 @@ Two causes read on the tree's database (SS, placement estimates, the flow's cloc
 Afterwards, a probe traced the ECO's marker flood: the routed lane of r11 with 200 nets unrouted read 815
 markers at 30% of the first pass, and 754,487 when the same session had first extracted the wires
 (``extract_parasitics``), as the ECO does. The ECO now extracts in a session of its own
-(``flow/common/eco_extract.tcl``); an ECO with it and with the kept wires has not been run yet.
+(``flow/common/eco_extract.tcl``, b971c9c). The same ECO run again on r11's routed lane with that change
+and with the kept wires (variant ``eco13``, ``ECO_ROUTE_ALL = 0``, 10 threads) made the same edits (518 cells,
+1,036 nets) and read 1,392 markers at 30% of its first pass, against 739,962 before, and 3,855 at the end of
+the pass (34 min 22 s), against 17,914 for the routing of every net afresh. It was stopped there for time, so
+its result and its slack are not known; ``ECO_ROUTE_ALL`` stays 1 until such a run has ended clean.
 
 Sign-off
 --------
