@@ -4,8 +4,8 @@
 #
 #   1. extraction of the routed wires in a session of its own (eco_extract.tcl), read for every corner
 #   2. the level's own edits (ECO_EDITS_TCL: eco_edits_physical, then eco_edits_timed, which sees
-#      the extracted parasitics), leaf buffers for slow register clock pins, the port registers'
-#      clocks (port_clocks.tcl), then slew, capacitance, setup and hold repair in the flow's mode,
+#      the extracted parasitics), the port registers' clocks (port_clocks.tcl), leaf buffers for
+#      slow register clock pins, then slew, capacitance, setup and hold repair in the flow's mode,
 #      and hold repair once more with scan_en free
 #   3. legalization, the changed nets unrouted, and the database written as 6_eco_placed.odb
 #   4. routing, fill and supply connections in a session of its own (eco_route.tcl), which writes
@@ -148,15 +148,21 @@ if { [llength [info procs eco_edits_physical]] } {
 if { [llength [info procs eco_edits_timed]] } {
   eco_touch [eco_edits_timed $::eco_block]
 }
-if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
-  eco_clock_slew
-}
-# port registers of the main clock back within the window of the mean, on the extracted wires
+# Port registers of the main clock back within the window of the mean, on the extracted wires, and
+# only then the leaf buffers for slow clock pins. A net whose loads change keeps the extracted wires
+# of the loads that stay and reads the new ones as pin loads only, so an edit measured after another
+# one on the same clock net reads it early. In r13 the port pass ran after the leaf buffer for three
+# registers of u_fcf.in_data on a trunk net, read them 55 ps early and put three delay buffers
+# behind it: on the routed wires they lay 71.3 ps late at SS. In this order the port pass reads
+# every register on its routed clock wires.
 set ::port_clock_parasitics extracted
 source $::env(FLOW_COMMON)/port_clocks.tcl
 align_port_registers $::env(PORT_CLOCK) $::env(PORT_CLOCK_WINDOW)
 foreach name $::port_clock_touched {
   eco_touch [list [$::eco_block findNet $name]]
+}
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  eco_clock_slew
 }
 
 # Slew, capacitance and timing are repaired on the extracted parasitics, which see the routed nets
