@@ -11,20 +11,184 @@
 # session of its own (eco_extract.tcl). Routing everything afresh gives every path new wires, which
 # moved the lane's slack by up to 40 ps in r12. With the extraction apart, the lane's ECO of r13 routed
 # beside the kept wires from 3,855 markers to zero in seven passes.
+#
+# With ECO_ROUTE_HELD = 1, the kept wires are held as fixed shapes instead: the database is written
+# as DEF, every routed net becomes a special net with its wires as fixed shapes (eco_hold_def.py), a
+# scratch session routes the nets that are left (eco_route_held.tcl), and their wires are copied back
+# into this database from its DEF. The kept nets' wires are never touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_placed.odb 5_route.sdc
-if { ![env_var_equals ECO_ROUTE_ALL 0] } {
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+
+# the wires of a routed DEF's NETS section, for the named nets, into this database
+proc eco_read_wires { def_file names } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set file [open $def_file]
+  set section ""
+  set entry {}
+  set copied 0
+  set encoder [odb::dbWireEncoder]
+  while { [gets $file line] >= 0 } {
+    if { $section == "" } {
+      if { [regexp {^VIAS \d+ ;} $line] } {
+        set section vias
+      } elseif { [regexp {^NETS \d+ ;} $line] } {
+        set section nets
+      }
+      continue
+    }
+    if { [string match "END *" $line] } {
+      set section ""
+      continue
+    }
+    append entry " $line"
+    if { ![regexp {;\s*$} $line] } {
+      continue
+    }
+    set words [regexp -all -inline {\S+} [string map {";" " ; "} $entry]]
+    set entry {}
+    set name [lindex $words 1]
+    if { $section == "vias" } {
+      # a via that the scratch session made: its shapes, where this database lacks it
+      if { [$tech findVia $name] != "NULL" || [$block findVia $name] != "NULL" } {
+        continue
+      }
+      if { [lsearch -exact $words RECT] < 0 || [lsearch -exact $words VIARULE] >= 0 } {
+        utl::error FLW 748 "via $name of the ECO's routing is not made of rectangles"
+      }
+      set via [odb::dbVia_create $block $name]
+      for { set i 0 } { $i < [llength $words] } { incr i } {
+        if { [lindex $words $i] == "RECT" } {
+          lassign [lrange $words [expr {$i + 1}] [expr {$i + 9}]] layer o1 x1 y1 c1 o2 x2 y2 c2
+          odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        }
+      }
+      continue
+    }
+    if { ![dict exists $wanted $name] } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 749 "net $name of the ECO's routing is not in the database"
+    }
+    set rule ""
+    set index [lsearch -exact $words NONDEFAULTRULE]
+    if { $index >= 0 } {
+      set rule [$block findNonDefaultRule [lindex $words [expr {$index + 1}]]]
+    }
+    set start [lsearch -exact $words ROUTED]
+    if { $start < 0 } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set last_x ""
+    set last_y ""
+    for { set i [expr {$start + 1}] } { $i < [llength $words] } { incr i } {
+      set word [lindex $words $i]
+      if { $word == ";" } {
+        break
+      }
+      if { $word == "NEW" || ($word == "+" && [lindex $words [expr {$i + 1}]] == "ROUTED") } {
+        if { $word == "+" } {
+          incr i
+        }
+        continue
+      }
+      if { $word == "(" } {
+        set close [lsearch -exact -start $i $words ")"]
+        set values [lrange $words [expr {$i + 1}] [expr {$close - 1}]]
+        set x [expr {[lindex $values 0] == "*" ? $last_x : [lindex $values 0]}]
+        set y [expr {[lindex $values 1] == "*" ? $last_y : [lindex $values 1]}]
+        if { [llength $values] == 3 } {
+          $encoder addPoint $x $y [lindex $values 2]
+        } else {
+          $encoder addPoint $x $y
+        }
+        set last_x $x
+        set last_y $y
+        set i $close
+        continue
+      }
+      if { $word == "RECT" } {
+        $encoder addRect {*}[lrange $words [expr {$i + 2}] [expr {$i + 5}]]
+        incr i 6
+        continue
+      }
+      set layer [$tech findLayer $word]
+      if { $layer != "NULL" && [$layer getType] == "ROUTING" } {
+        # a path's layer, with TAPER for the default width of a net with a non-default rule
+        set taper [expr {[lindex $words [expr {$i + 1}]] == "TAPER"}]
+        if { $taper } {
+          incr i
+        }
+        if { $rule != "" && $rule != "NULL" && !$taper && [$rule getLayerRule $layer] != "NULL" } {
+          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+        } else {
+          $encoder newPath $layer ROUTED
+        }
+        continue
+      }
+      set tech_via [$tech findVia $word]
+      if { $tech_via != "NULL" } {
+        $encoder addTechVia $tech_via
+        continue
+      }
+      set via [$block findVia $word]
+      if { $via != "NULL" } {
+        $encoder addVia $via
+        continue
+      }
+      utl::error FLW 750 "net $name: unread token $word in the ECO's routing"
+    }
+    $encoder end
+    incr copied
   }
+  close $file
+  return $copied
 }
-source $::env(ECO_GLOBAL_ROUTE_TCL)
-global_route -verbose
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+
+if { [env_var_equals ECO_ROUTE_HELD 1] } {
+  set held_dir $::env(RESULTS_DIR)/eco_held
+  file mkdir $held_dir
+  write_def $held_dir/6_eco_placed.def
+  exec python3 $::env(FLOW_COMMON)/eco_hold_def.py $::env(TECH_LEF) $held_dir/6_eco_placed.def \
+    $held_dir/6_eco_held.def >@ stdout 2>@ stderr
+  file delete -force $held_dir/6_eco_routed.def
+  set ::env(ECO_HELD_DEF) $held_dir/6_eco_held.def
+  set ::env(ECO_ROUTED_DEF) $held_dir/6_eco_routed.def
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_COMMON)/eco_route_held.tcl \
+    >@ stdout 2>@ stderr
+  if { ![file exists $held_dir/6_eco_routed.def] } {
+    utl::error FLW 751 "the ECO's scratch routing wrote no DEF"
+  }
+  set file [open $held_dir/6_eco_held.def.nets]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set copied [eco_read_wires $held_dir/6_eco_routed.def $names]
+  utl::info FLW 752 "ECO: wires of $copied nets copied from the scratch routing, [llength $names] nets were left to route"
+} else {
+  if { ![env_var_equals ECO_ROUTE_ALL 0] } {
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  source $::env(ECO_GLOBAL_ROUTE_TCL)
+  global_route -verbose
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+}
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
