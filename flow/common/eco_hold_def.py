@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Routing of the routed-database ECO beside held wires (eco_route.tcl, ECO_ROUTE_MODE = held).
-
-Reads the DEF of the ECO's legalized database, in which the nets that the ECO changed have no wires,
-and writes a DEF for a scratch routing session in which every routed signal net is a special net
-whose wires are fixed shapes of the same size: each segment a RECT with the regular wire's half-width
-extension, each patch a RECT, each via a via. The detailed router then routes only the changed nets
-and treats the held wires as obstacles, where routing beside kept regular wires (ECO_ROUTE_MODE = kept)
-worked over every net of the die in every pass.
+"""Held wires for the routing of the routed-database ECO (eco_route.tcl, ECO_ROUTE_HELD = 1).
 
     eco_hold_def.py TECH_LEF IN_DEF OUT_DEF
 
-Writes the names of the nets left to route to OUT_DEF.nets. Stops on any wiring statement it cannot
-read, so that no held wire is lost silently.
+Every routed net without a non-default rule becomes a special net whose wires are fixed shapes of
+the same size. Nets with a rule (the clock nets) stay regular and routed, since a special net's shapes
+keep only the default spacing, and the scratch router may move them. OUT_DEF.nets names the nets that
+stay regular, whose wires are copied back.
 """
 import re
 import sys
@@ -113,18 +108,6 @@ def main():
                         metals.append(words[i + 1])
             via_layers[name] = metals
 
-    # non-default rules: width per layer
-    rules = {}
-    start, end = section(lines, "NONDEFAULTRULES")
-    if start is not None:
-        for entry in entries(lines, start, end):
-            words = " ".join(entry).split()
-            rule = {}
-            for i, w in enumerate(words):
-                if w == "LAYER" and words[i + 2] == "WIDTH":
-                    rule[words[i + 1]] = int(words[i + 3])
-            rules[words[1]] = rule
-
     def other_metal(via, layer):
         metals = [m for m in via_layers.get(via, []) if m in widths]
         if len(metals) != 2 or layer not in metals:
@@ -142,7 +125,10 @@ def main():
     for entry in entries(lines, nets_start, nets_end):
         words = " ".join(entry).replace(";", " ; ").split()
         name = words[1]
-        if "ROUTED" not in words and "FIXED" not in words and "COVER" not in words:
+        # Wider spacing of a non-default rule would be lost on special shapes, so new wires could
+        # come too close to a clock net.
+        if (("ROUTED" not in words and "FIXED" not in words and "COVER" not in words)
+                or "NONDEFAULTRULE" in words):
             keep.append(entry)
             to_route.append(name)
             continue
@@ -150,7 +136,6 @@ def main():
         i = 2
         header = ["-", name]
         use = "SIGNAL"
-        rule = None
         while i < len(words):
             w = words[i]
             if w == "(":
@@ -161,11 +146,6 @@ def main():
                 break
             elif w == "+" and words[i + 1] == "USE":
                 use = words[i + 2]
-                i += 3
-            elif w == "+" and words[i + 1] == "NONDEFAULTRULE":
-                rule = rules.get(words[i + 2])
-                if rule is None:
-                    fail(f"net {name}: rule {words[i + 2]} is not defined")
                 i += 3
             elif w == "+" and words[i + 1] in ("SOURCE", "WEIGHT", "PATTERN", "ORIGINAL"):
                 i += 3
@@ -187,19 +167,12 @@ def main():
             if layer not in widths:
                 fail(f"net {name}: unknown layer {layer}")
             i += 1
-            taper = False
             if words[i] == "TAPER":
-                taper = True
                 i += 1
             elif words[i] == "TAPERRULE":
                 fail(f"net {name}: TAPERRULE is not read")
             if words[i] == "STYLE":
                 fail(f"net {name}: STYLE is not read")
-
-            def width_of(metal):
-                if rule is not None and not taper and metal in rule:
-                    return rule[metal]
-                return widths[metal]
 
             last = None
             while i < len(words) and words[i] not in (";", "NEW", "+"):
@@ -211,7 +184,7 @@ def main():
                         fail(f"net {name}: point {values}")
                     x = last[0] if values[0] == "*" else int(values[0])
                     y = last[1] if values[1] == "*" else int(values[1])
-                    half = width_of(layer) // 2
+                    half = widths[layer] // 2
                     ext = int(values[2]) if len(values) == 3 else half
                     if last is not None:
                         (x0, y0, e0) = last
@@ -245,7 +218,7 @@ def main():
                         fail(f"net {name}: via {w} without a point")
                     vias.append((layer, last[0], last[1], w))
                     layer = other_metal(w, layer)
-                    last = (last[0], last[1], width_of(layer) // 2)
+                    last = (last[0], last[1], widths[layer] // 2)
                     i += 1
         held.append((header, use, rects, vias))
 
@@ -273,7 +246,7 @@ def main():
         f.write("\n".join(out))
     with open(out_def + ".nets", "w") as f:
         f.write("\n".join(to_route) + "\n")
-    print(f"eco_hold_def: {len(held)} nets held as fixed shapes, {len(to_route)} left to route")
+    print(f"eco_hold_def: {len(held)} nets held as fixed shapes, {len(to_route)} left regular")
 
 
 if __name__ == "__main__":

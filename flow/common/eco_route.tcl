@@ -13,9 +13,10 @@
 # beside the kept wires from 3,855 markers to zero in seven passes.
 #
 # With ECO_ROUTE_HELD = 1, the kept wires are held as fixed shapes instead: the database is written
-# as DEF, every routed net becomes a special net with its wires as fixed shapes (eco_hold_def.py), a
-# scratch session routes the nets that are left (eco_route_held.tcl), and their wires are copied back
-# into this database from its DEF. The kept nets' wires are never touched.
+# as DEF, every routed net without a non-default rule becomes a special net with its wires as fixed
+# shapes (eco_hold_def.py), a scratch session routes the regular nets that are left
+# (eco_route_held.tcl), and their wires are copied back into this database from its DEF. The held
+# nets' wires are never touched, and the clock nets with their rule's spacing may move.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_placed.odb 5_route.sdc
 
@@ -174,7 +175,7 @@ if { [env_var_equals ECO_ROUTE_HELD 1] } {
   set names [split [string trim [read $file]] \n]
   close $file
   set copied [eco_read_wires $held_dir/6_eco_routed.def $names]
-  utl::info FLW 752 "ECO: wires of $copied nets copied from the scratch routing, [llength $names] nets were left to route"
+  utl::info FLW 752 "ECO: wires of $copied of [llength $names] regular nets copied from the scratch routing"
 } else {
   if { ![env_var_equals ECO_ROUTE_ALL 0] } {
     foreach net [[ord::get_db_block] getNets] {
