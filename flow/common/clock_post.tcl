@@ -165,6 +165,38 @@ proc clock_port_of { net } {
   return ""
 }
 
+# Each SRAM gets a BUFx8 of its own beside that buffer, since its clock pin is 25 fF: hung
+# straight on a trunk net 54 um away, partial header bank 1 made that net's leaves up to 72 ps
+# late, among them port registers, and gave its registers 177 ps of slew (the lane of r14's first
+# clock tree, and r13).
+set sram_index 0
+proc sram_tap { candidates aim } {
+  set best {}
+  foreach reach {60000 120000 240000 1e12} {
+    set best_error 1e12
+    foreach candidate $candidates {
+      lassign $candidate distance arrival input_net buffer_x buffer_y
+      set error [expr {abs($arrival - $aim)}]
+      if { $distance <= $reach && $error < $best_error } {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if { $best != {} && $best_error < 30.0 } {
+      break
+    }
+  }
+  return $best
+}
+
+proc sram_driver_on { driver tap } {
+  lassign $tap distance arrival net x y
+  [$driver findITerm A] disconnect
+  $driver setLocation $x $y
+  [$driver findITerm A] connect $net
+  estimate_parasitics -placement
+}
+
 foreach entry $::sram_clock_nets {
   lassign $entry name root_name
   set port [clock_port_of [$block findNet $root_name]]
@@ -173,7 +205,7 @@ foreach entry $::sram_clock_nets {
   lassign [$clock_pin getAvgXY] found x y
   set candidates {}
   foreach buffer [$block getInsts] {
-    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    if { ![string match BUF* [[$buffer getMaster] getName]] || [string match clkbuf_sram_* [$buffer getName]] } {
       continue
     }
     set input_net [[$buffer findITerm A] getNet]
@@ -183,31 +215,42 @@ foreach entry $::sram_clock_nets {
     lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     set arrival [get_property [sta::find_pin [$buffer getName]/A] arrival_max_rise]
-    lappend candidates [list $distance $arrival $input_net]
+    lappend candidates [list $distance $arrival $input_net $buffer_x $buffer_y]
   }
-  set best ""
-  set best_distance 1e12
-  set best_error 1e12
-  foreach reach {60000 120000 240000 1e12} {
-    set best_error 1e12
-    foreach candidate $candidates {
-      lassign $candidate distance arrival input_net
-      set error [expr {abs($arrival - ($target - 40.0))}]
-      if { $distance <= $reach && $error < $best_error } {
-        set best $input_net
-        set best_distance $distance
-        set best_error $error
-      }
+  if { $candidates == {} } {
+    $clock_pin connect [$block findNet $root_name]
+    utl::warn FLW 406 "$name clock back on $root_name, since no buffer of its tree was found"
+    continue
+  }
+
+  # The driver's own delay, which grows with its wire, is guessed first and then measured at each
+  # tap tried; the tap that came nearest the aim is kept.
+  set driver [clock_buffer clkbuf_sram_$sram_index BUFx8_ASAP7_75t_L [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y]]
+  set driver_net [clock_net clknet_sram_$sram_index]
+  [$driver findITerm Y] connect $driver_net
+  $clock_pin connect $driver_net
+  set stage_delay 25.0
+  set aim [expr {$target - 40.0}]
+  set kept {}
+  set kept_error 1e12
+  for { set round 0 } { $round < 4 } { incr round } {
+    set tap [sram_tap $candidates [expr {$aim - $stage_delay}]]
+    sram_driver_on $driver $tap
+    set arrival [get_property [sta::find_pin $name/clk] arrival_max_rise]
+    set stage_delay [expr {$arrival - [get_property [sta::find_pin [$driver getName]/A] arrival_max_rise]}]
+    if { abs($arrival - $aim) < $kept_error } {
+      set kept $tap
+      set kept_error [expr {abs($arrival - $aim)}]
     }
-    if { $best != "" && $best_error < 30.0 } {
-      break
-    }
   }
-  if { $best == "" } {
-    set best [$block findNet $root_name]
+  if { $tap != $kept } {
+    sram_driver_on $driver $kept
   }
-  $clock_pin connect $best
-  utl::info FLW 402 "$name clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away, [format %.1f $best_error] ps from the aim"
+  incr sram_index
+  lassign $kept distance tap_arrival tap_net
+  utl::info FLW 402 [format "%s clock behind its own buffer on %s, %.1f um away, at %.1f ps against an aim of %.1f" \
+    $name [$tap_net getName] [expr {$distance / 1000.0}] [get_property [sta::find_pin $name/clk] arrival_max_rise] $aim]
 }
 
 # Hardened blocks held out in clock_pre.tcl are fed from a trunk of their own, and the top's
