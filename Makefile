@@ -259,3 +259,8 @@ signoff: lane-views top-views
 mbist-sim:
 	python3 scripts/mbist_sim.py --lane $(LANE_NETLIST) --top $(TOP_NETLIST) \
 	  --work $(CURDIR)/build/mbist_sim --threads $(NUM_CORES)
+
+# property proofs of the surviving mutants, two sby tasks at a time
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --work $(CURDIR)/build/mutant_proofs
