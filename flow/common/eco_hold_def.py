@@ -119,16 +119,58 @@ def main():
     if nets_start is None or special_start is None:
         fail("no NETS or SPECIALNETS section")
 
+    # Nets on the cells of the nets left to route, and on their neighbours in the row and the rows
+    # beside it, stay regular too, so that the router may move their pin vias. Held as fixed shapes, the
+    # V1 landings of the lane's r14 ECO met 1,280 M1 spacing markers beside the new and moved cells in
+    # the first pass and stayed.
+    places = {}
+    start, end = section(lines, "COMPONENTS")
+    if start is not None:
+        for entry in entries(lines, start, end):
+            words = " ".join(entry).split()
+            for i, w in enumerate(words):
+                if w in ("PLACED", "FIXED") and words[i + 1] == "(":
+                    places[words[1]] = (int(words[i + 2]), int(words[i + 3]))
+    net_entries = entries(lines, nets_start, nets_end)
+    connections = {}
+    unrouted = set()
+    for entry in net_entries:
+        words = " ".join(entry).replace(";", " ; ").split()
+        name = words[1]
+        connections[name] = [words[i + 1] for i, w in enumerate(words)
+                             if w == "(" and words[i + 1] != "PIN" and i + 3 < len(words) and words[i + 3] == ")"]
+        if "ROUTED" not in words and "FIXED" not in words and "COVER" not in words:
+            unrouted.add(name)
+    changed = {inst for name in unrouted for inst in connections[name]}
+    halo_x = round(2.0 * units)
+    halo_y = round(0.3 * units)
+    buckets = {}
+    for inst, (x, y) in places.items():
+        buckets.setdefault((x // halo_x, y // halo_y), []).append(inst)
+    near = set(changed)
+    for inst in changed:
+        if inst not in places:
+            continue
+        x, y = places[inst]
+        for bx in range(x // halo_x - 1, x // halo_x + 2):
+            for by in range(y // halo_y - 1, y // halo_y + 2):
+                for other in buckets.get((bx, by), []):
+                    ox, oy = places[other]
+                    if abs(ox - x) <= halo_x and abs(oy - y) <= halo_y:
+                        near.add(other)
+
     keep = []
     held = []
     to_route = []
-    for entry in entries(lines, nets_start, nets_end):
+    released = 0
+    for entry in net_entries:
         words = " ".join(entry).replace(";", " ; ").split()
         name = words[1]
         # Wider spacing of a non-default rule would be lost on special shapes, so new wires could
         # come too close to a clock net.
-        if (("ROUTED" not in words and "FIXED" not in words and "COVER" not in words)
-                or "NONDEFAULTRULE" in words):
+        if name in unrouted or "NONDEFAULTRULE" in words or any(inst in near for inst in connections[name]):
+            if name not in unrouted and "NONDEFAULTRULE" not in words:
+                released += 1
             keep.append(entry)
             to_route.append(name)
             continue
@@ -246,7 +288,8 @@ def main():
         f.write("\n".join(out))
     with open(out_def + ".nets", "w") as f:
         f.write("\n".join(to_route) + "\n")
-    print(f"eco_hold_def: {len(held)} nets held as fixed shapes, {len(to_route)} left regular")
+    print(f"eco_hold_def: {len(held)} nets held as fixed shapes, {len(to_route)} left regular, "
+          f"{released} of them beside {len(changed)} cells of the {len(unrouted)} nets left to route")
 
 
 if __name__ == "__main__":
