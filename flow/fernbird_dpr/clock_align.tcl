@@ -21,10 +21,23 @@ proc align_mgmt_clk { block estimate } {
     set target [clock_register_mean clk {^u_regport[.]}]
     set current [clock_register_mean mgmt_clk {.}]
     set count [expr {int(round(($target - $current) / $step))}]
-    utl::info FLW 731 [format "round %d: mgmt_clk registers at %.1f ps, core registers of the register port at %.1f ps, %d buffers of %.1f ps" \
-      $round $current $target [expr {max(0, $count)}] $step]
-    if { $count <= 0 } {
+    if { $count < 0 && !$estimate } {
+      set count 0
+    }
+    utl::info FLW 731 [format "round %d: mgmt_clk registers at %.1f ps, core registers of the register port at %.1f ps, %+d buffers of %.1f ps" \
+      $round $current $target $count $step]
+    if { $count == 0 } {
       break
+    }
+    # a chain that came out long loses buffers at its head, next to the port
+    if { $count < 0 } {
+      for { set i 0 } { $i < -$count } { incr i } {
+        remove_mgmt_chain_head $port
+      }
+      incr added $count
+      spread_mgmt_chain $block $port $x $y
+      estimate_parasitics -placement
+      continue
     }
     for { set i 0 } { $i < $count } { incr i } {
       set loads {}
@@ -41,6 +54,7 @@ proc align_mgmt_clk { block estimate } {
       lappend nets [$iterm getNet]
     }
     if { $estimate } {
+      spread_mgmt_chain $block $port $x $y
       estimate_parasitics -placement
     } else {
       break
@@ -50,6 +64,63 @@ proc align_mgmt_clk { block estimate } {
   utl::info FLW 732 [format "mgmt_clk alignment: %d BUFx4f added, registers now at %.1f ps, core registers of the register port at %.1f ps" \
     $added [clock_register_mean mgmt_clk {.}] [clock_register_mean clk {^u_regport[.]}]]
   return $nets
+}
+
+proc remove_mgmt_chain_head { port } {
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match clkbuf_mgmt_align* [$inst getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] } {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      return
+    }
+  }
+}
+
+# The chain's buffers go in a loop of two columns from the port, 4 um apart. Stacked on one
+# spot, the 37 buffers of the top's chain in a trial put 206 clock wires through one gcell
+# against 24 tracks, since clock nets route on M5 to M7, and every incremental global route
+# of the repair that followed went back to the congestion iterations.
+proc spread_mgmt_chain { block port x y } {
+  set chain {}
+  set net [$port getNet]
+  while { 1 } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match clkbuf_mgmt_align* [[$iterm getInst] getName]] } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next == "" } {
+      break
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  set core [$block getCoreArea]
+  set direction [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
+  set side [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
+  set pitch [ord::microns_to_dbu 4.0]
+  set n [llength $chain]
+  set half [expr {($n + 1) / 2}]
+  for { set i 0 } { $i < $n } { incr i } {
+    if { $i < $half } {
+      set column 0
+      set row $i
+    } else {
+      set column 1
+      set row [expr {$n - 1 - $i}]
+    }
+    [lindex $chain $i] setLocation [expr {$x + $side * $column * $pitch}] [expr {$y + $direction * $row * $pitch}]
+  }
 }
 
 # mean late clock arrival (the slow corner's) in ps of the registers of a clock whose names

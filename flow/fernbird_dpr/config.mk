@@ -61,6 +61,11 @@ export CLOCK_ALIGN_TCL = $(BLOCK_DIR)/clock_align.tcl
 # routing
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+# Timing repair is left to the clock-tree stage and the routed-database ECO. At global route every
+# buffer that repair_design put in rerouted the design through the congestion iterations: in a
+# trial on the lane's tree-stage views it crawled for over 8 minutes on one net at 13,000 of 30,114
+# nets, and r12's repair stalled at -86.5 ps after 83 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The lane's first routing reached zero markers at its fifth iteration; past the eighth a run is
 # taken as not converging and is finished with its markers for the record.
 export DETAILED_ROUTE_END_ITERATION = 8
