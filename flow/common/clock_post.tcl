@@ -310,7 +310,13 @@ if { [llength $::block_clock_pins] > 0 } {
     set west [expr {min($west, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
   }
   set pins [lsort -real -index 0 $pins]
-  set trunk_y [expr {$north + 4.0}]
+  # The trunk runs 5 um inside the core's north edge. At 4 um over the blocks, among the nets that
+  # enter the lanes' north pins, the global router took each 80 um stage 30 to 45 um out of its way,
+  # and the lanes' registers came out 50 ps (SS) and 96 ps (FF) behind the top's at global route,
+  # where the tree stage had put them 25 ps ahead and 30 ps behind. At the edge the stages were
+  # routed within 10 um of their length, and the trunk's arrivals at global route matched the tree
+  # stage's within 1 ps (trials on the lane's tree-stage views).
+  set trunk_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 5.0}]
   set junction_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
   set column_x [expr {$west - 5.0}]
 
