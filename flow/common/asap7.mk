@@ -74,10 +74,10 @@ export ECO_HOLD_MARGIN = 6
 # Only the changed nets are routed after the ECO (eco_route.tcl). Routed beside the kept wires, the
 # lane of r13 reached zero markers in 2 h 9 min at 10 threads, and its setup at sign-off came within
 # 4 ps of the ECO's own figure, where routing every net afresh (r12) took 2 h 29 min at 8 and lost
-# 38 ps. With the kept wires held as fixed shapes, the router works only on the changed nets and the
-# clock nets: the first pass on r13's ECO met 918 markers in 7 min at 4 threads, against 3,855 in
-# 45 min at 10 beside the kept wires.
-export ECO_ROUTE_HELD = 1
+# 38 ps. With the kept wires held as fixed shapes instead (ECO_ROUTE_HELD = 1), the lane's ECO of r14
+# kept 1,277 M1 and 880 M2 spacing markers through its second pass, with the clock nets and the
+# changed cells' nets left regular, and did not converge, so the kept wires stay regular.
+export ECO_ROUTE_HELD = 0
 export ECO_ROUTE_ALL = 0
 # Far loads of nets still over the slew limit get a buffer every 50 um (the top's reset bypass).
 export ECO_CHAIN_PITCH = 50
