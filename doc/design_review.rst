@@ -81,9 +81,11 @@ First review
        and the lane's placed timing of the path from the ``hv_meta`` pins to the descriptor memory
      - ``test=latency`` passes at N = 10 in r09 and r10, with 13 cycles in r10. That is the limit, and one
        cycle over the budget in the fix, which the template register of a3879af raised to 13 (Fernbird-DPR
-       specification, section Pipeline and latency). N = 16 has not been run since that register (11 cycles
-       before it). The lane's placed setup slack in r05 was -3.0 ps over every path, this one among them,
-       against the placed target of -42 ps. The path's own slack has not been reported.
+       specification, section Pipeline and latency). At N = 16 it was run once in r14 on a copy of the RTL
+       whose package sets ``CONTAINERS`` to 16 (Verilator), and passed with 12 cycles for every
+       four-descriptor chain. In the placed lane of r14 the path from the ``hv_meta`` pins to the descriptor
+       memory had +266.6 ps of setup slack at SS (``hv_meta[9]`` to ``addr_in[0]``, with the derates of the
+       placed timing), where the lane's worst placed slack was -12.6 ps.
    * - R6
      - ``pb_credit`` stops in mid-traffic. The packer holds packet P, the crossbar P+1 and the second
        container copy P+2, and the skid buffer still takes the first beat of P+3, which starts its template

@@ -285,15 +285,16 @@ middle of its north edge.
      - 95.2
      - r10
    * - lane ``clk``
-     - 285.8
-     - 215.7
-     - 176.5
-     - r08
+     - 285.3
+     - 215.6
+     - 175.9
+     - r14 (``r14n``, without the ECO)
 
 The figures are taken in the functional mode. The ``mgmt_clk`` figure includes the buffer chain at its root that
 aligns it to the register port's core registers for shift (30 BUFx4f in run r10). The top's tree allows for the
 lane's latency from the lane's views, so the top's figures change with every new lane view and must be read
-from the views that go with the netlist in use.
+from the views that go with the netlist in use. The top's rows above are those of r10 and have not been
+measured on a later top.
 
 In run r10, flat timing put the top's registers at a mean of 733.3 ps at SS and the lanes' registers at 708.0
 to 711.0 ps. The top's own registers spread over 232.5 ps, however, so the core-clock skew across the hierarchy

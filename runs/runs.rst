@@ -253,3 +253,39 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - clock tree 10 and 9 min, global route about 45 min to the start of timing repair, stopped
+   * - r14
+     - lane, clean build, SRAM clock buffers
+     - 10d6358 (to routing), 8c4a3e1
+     - detailed route; the ECO with held wires stopped twice in its routing
+     - +0.005 (global route)
+     - 0
+     - -15.9 SS (global route)
+     - 0
+     - 0 router markers
+     - 
+     - synthesis 2 min, floorplan 1, placement 7, clock tree 6, global route 5, detailed route 54 min (12
+       threads); the ECO's repair 12 and its held routing stopped at 25 and 31 min
+   * - r14n
+     - lane r14 finished without its ECO
+     - 8c4a3e1
+     - GDS, views, full sign-off with its record
+     - -19.2 (sign-off)
+     - -71.4
+     - -1.2 SS, FF passes (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 7,748
+     - finishing and GDS 5 min, views 2, sign-off 56 (-j 3)
+   * - r14t
+     - top trials on the lane's tree-stage views
+     - c74c191, f69020d
+     - global route
+     - -390.8 (global route, without repair)
+     - -50,622
+     - \-
+     - 0
+     - \-
+     - \-
+     - clock tree 6 to 8 min and global route 3 to 5 min (3 threads); global route 11 min and its repair
+       stopped before the chain of mgmt_clk was spread
+
