@@ -118,9 +118,10 @@ First review
        ``set_max_delay`` with hold cut. ``scan_in`` and ``scan_out`` are gated by ``scan_en`` at the top's
        pins, and ``scan_en`` is held at 0 outside shift.
      - ``signoff run --early`` on the top in all four modes
-     - The early run is a CI step (``top-early``) on the top's synthesized netlist, but no run of it is
-       recorded. Its sdc, constrained and exceptions checks passed in all four modes in the top's whole
-       sign-off runs r09, r10 and r12, on the routed top.
+     - The early run is a CI step (``top-early``) on the top's synthesized netlist. In the CI run of
+       2f068d8 (an emulation on a clean clone) it passed its constrained (33 of 33 items), exceptions and
+       sdc (40 of 40) checks in 41 s. The same checks passed in all four modes in the top's whole sign-off
+       runs r09, r10 and r12, on the routed top.
    * - R9
      - Every lane pin but the ``pb_`` ones was on the north edge, so about 920 east-west nets crossed the
        north strip at the west end of lane 0 (the 512 template wires, the descriptor and memory-test buses,
@@ -130,9 +131,10 @@ First review
        Both strips are about 24 um. The north strip then carries about 580 nets against about 1,080 usable
        tracks.
      - global routing of the top, with no overflow and its congestion map in the run record
-     - No overflow at the top's global routing in r07, r08, r11t and r12 (r12: M2 19.3%, M3 16.2%, M4
-       19.4%). No run record holds a congestion map, and the north strip's track use has not been
-       measured.
+     - No overflow at the top's global routing in r07, r08, r11t, r12 and r14 (r14: M2 20.6%, M3 17.2%,
+       M4 21.1%, M5 8.9%, M6 10.4%, M7 1.0%). In r14's route guides 588 nets cross the north strip at the
+       west end of lane 0 (x = 80 um) and 207 the south strip, against the fix's estimate of about 580
+       nets and 1,080 usable tracks. No run record holds a congestion map yet.
 
 Second review
 -------------

@@ -288,4 +288,16 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - clock tree 6 to 8 min and global route 3 to 5 min (3 threads); global route 11 min and its repair
        stopped before the chain of mgmt_clk was spread
+   * - r14
+     - top, clean build on the views of r14n
+     - 2f068d8
+     - detailed route, fill and final report without the ECO
+     - -238.7 (flow's final report)
+     - -81,604
+     - -7.1 SS, -31.5 FF (flow's final report)
+     - 0
+     - 0 router markers
+     - 
+     - synthesis and floorplan 2 min, placement 7, clock tree 7, global route 4 (without repair), detailed
+       route 51 min (11 threads), fill and final report 7
 
