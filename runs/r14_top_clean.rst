@@ -115,8 +115,20 @@ its figure.
 The lanes now sit on either side of the top's mean, and the skew across the hierarchy comes mostly from the
 top's own registers, which spread over 124.4 ps at SS, and from the 45 ps between lane 0 and lane 3.
 
+Test simulations and own checks
+-------------------------------
+
+``make scan-shift`` and ``make xcheck`` on the final netlists of this top and lane ``r14n`` passed::
+
+  scan shift: 38666 bits checked, 0 mismatches
+  PASS: 8 chains of 4832 to 4833 flops shifted 9666 cycles with verilator
+  PASS: no control output unknown in 240 core cycles after reset
+
+The layout checks read hold buffers at 11.17% of the top's cell area (fail, against 8%), SLVT at 4.2% and
+channels of 10.8 um.
+
 Not run
 -------
 
-The top's ECO, GDS, views and sign-off were not run, for time. The top's own checks, the scan shift, the
-memory test and the four-state check were not run on this netlist.
+The top's ECO, GDS, views and sign-off were not run, for time, nor the memory test through the test access
+port.
