@@ -118,6 +118,47 @@ proc eco_clock_slew { } {
   utl::info FLW 746 "clock slew: $inserted leaf buffers for register clock pins over $limit ps"
 }
 
+# Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell of their own in front of
+# their input pin, where the pin's setup slack at every corner covers the cell's delay. In the lane
+# of r14, repair_timing ran 1,640 rounds without a change at tp_data[28] into u_tbuf, whose input
+# buffer drives 12 registers: hold -9.8 ps, setup +71 ps on the same pin. Up to three rounds, each
+# with the next larger HB cell on the pins still short.
+proc eco_hold_leftovers { } {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+  set inserted 0
+  foreach cell $sizes {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path_end endpoint]
+      if { [get_property $pin slack_max] < 60 } {
+        continue
+      }
+      if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm == "NULL" || $iterm == "" ||
+           [$iterm getNet] == "NULL" } {
+        continue
+      }
+      lappend pins $pin
+    }
+    if { [llength $pins] == 0 } {
+      break
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name holdleft -net_name holdleftnet
+      eco_touch [list $net]
+      incr inserted
+    }
+    utl::info FLW 753 "hold leftovers: [llength $pins] pins within $margin ps of hold got $cell"
+  }
+  utl::info FLW 754 "hold leftovers: $inserted delay cells"
+}
+
 if { [env_var_exists_and_non_empty ECO_EDITS_TCL] } {
   source $::env(ECO_EDITS_TCL)
 }
@@ -130,6 +171,14 @@ exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, which the stage's
+# written SDC names as it was at the clock tree. The SDC is read again on the extracted wires, so
+# that the ECO counts from the register that sign-off picks on the routed design: in the lane of
+# r14 the written SDC counted from u_csum.pair_weights[7] at 285.4 ps (SS), sign-off from
+# u_xbar.g_mux[4].entry[8] at 293.9 ps, and the ECO read tp_data's hold 8.6 ps worse than sign-off.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_report "routed"
 
@@ -181,6 +230,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # the scan enable into the SE pins, as sign-off times it in shift (repair.tcl)
 ::scan_enable_hold [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose]
+eco_hold_leftovers
 eco_report "repaired, unextracted new wires"
 
 detailed_placement

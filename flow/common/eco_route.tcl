@@ -3,7 +3,8 @@
 # it, fills it and writes 6_1_fill.odb.
 #
 # Only the unrouted nets are routed, beside the wires that were kept (ECO_ROUTE_ALL = 0, as asap7.mk sets
-# it), or, with ECO_ROUTE_ALL = 1, every signal net afresh. Routing beside the kept
+# it), or, with ECO_ROUTE_ALL = 1, every signal net afresh along the guides already in the database
+# (the routed design's, and the ECO's incremental global route for the changed nets). Routing beside the kept
 # wires read 278,000 to 533,000 markers at 20 to 40% of the first pass in r10, and 739,962 at 30% in
 # the lane's ECO of r12, after the ECO had extracted the wires in its own session. A probe on the
 # routed lane of r11 that unrouted 200 nets and routed them read 815 markers at 30% without that
@@ -178,14 +179,18 @@ if { [env_var_equals ECO_ROUTE_HELD 1] } {
   utl::info FLW 752 "ECO: wires of $copied of [llength $names] regular nets copied from the scratch routing"
 } else {
   if { ![env_var_equals ECO_ROUTE_ALL 0] } {
+    # Every signal net's wires go, and its global-route guides stay: the routed design's guides for
+    # the nets that were kept, and the ECO's incremental global route for the changed ones. The
+    # detailed router follows the same guides, so the wires keep their layers and paths.
     foreach net [[ord::get_db_block] getNets] {
       if { ![$net isSpecial] && [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  } else {
+    source $::env(ECO_GLOBAL_ROUTE_TCL)
+    global_route -verbose
   }
-  source $::env(ECO_GLOBAL_ROUTE_TCL)
-  global_route -verbose
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
