@@ -88,9 +88,10 @@ if {$sdc_mode eq "shift"} {
 # (lane 0's pins sit behind a scan_en gate, which case analysis holds low), but the lanes' timing
 # views cannot see that scan_en holds their scan flops on D. Sign-off's equivalence check compares the stitched netlist with the RTL,
 # which has no path from scan_in, with scan_en held low, so these paths are given two cycles there.
+# The paths are named through the pins, which stay on the path when the lanes are read flat.
 if {$sdc_mode ne "shift"} {
-  set_multicycle_path -setup 2 -to [get_pins u_lane*/scan_in*]
-  set_multicycle_path -hold 1 -to [get_pins u_lane*/scan_in*]
+  set_multicycle_path -setup 2 -through [get_pins u_lane*/scan_in*]
+  set_multicycle_path -hold 1 -through [get_pins u_lane*/scan_in*]
 }
 
 # asynchronous resets

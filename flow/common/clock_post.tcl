@@ -334,7 +334,11 @@ if { [llength $::block_clock_pins] > 0 } {
   lassign [buffer_run clkbuf_feed $port_net $path] net count
   set junction_net $net
 
-  # one buffer for each pair of blocks, over the pair's middle
+  # one buffer for each pair of blocks, over the pair's middle, and one beside each block's pin,
+  # 3 um north of it. In r14 the pair buffer drove both blocks' pins 73 um either side itself, and at
+  # global route its stage took 80 to 110 ps and the four pins spread over 57 to 60 ps: each routed
+  # stub carried a block pin's 17 fF down from the trunk. The pair net now carries two buffer inputs
+  # along the trunk, and each block pin a stub of 3 um from its own buffer.
   set lane_loads {}
   for { set i 0 } { $i < [llength $pins] } { incr i 2 } {
     set pair [lrange $pins $i [expr {$i + 1}]]
@@ -343,13 +347,20 @@ if { [llength $::block_clock_pins] > 0 } {
     [$buffer findITerm A] connect $junction_net
     set out [clock_net clknet_blocks_[expr {$i / 2}]]
     [$buffer findITerm Y] connect $out
+    set k $i
     foreach pin $pair {
-      [lindex $pin 2] connect $out
+      lassign $pin pin_x pin_y iterm
+      set pin_buffer [clock_buffer clkbuf_block_pin_$k BUFx12f_ASAP7_75t_L $pin_x [expr {$pin_y + 3.0}]]
+      [$pin_buffer findITerm A] connect $out
+      set pin_net [clock_net clknet_block_pin_$k]
+      [$pin_buffer findITerm Y] connect $pin_net
+      $iterm connect $pin_net
+      incr k
     }
     lappend lane_loads [$buffer findITerm A]
   }
-  utl::info FLW 406 [format "block clock trunk of %d buffers from the port to (%.1f, %.1f), %d pair buffers" \
-    $count $junction_x $trunk_y [llength $lane_loads]]
+  utl::info FLW 406 [format "block clock trunk of %d buffers from the port to (%.1f, %.1f), %d pair buffers, %d pin buffers" \
+    $count $junction_x $trunk_y [llength $lane_loads] [llength $pins]]
 
   # the blocks' mean register latency behind their pins, from their views
   set block_latency {}

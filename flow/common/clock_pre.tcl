@@ -249,6 +249,25 @@ if { [llength $::block_clock_pins] > 0 } {
   }
   utl::info FLW 411 "clock trunk of $count buffers, $removed placement buffers removed, sinks by tap: $counts"
 
+  # taps that got no sink
+  set kept {}
+  foreach tap $taps {
+    set tap_net [lindex $tap 3]
+    if { [dict exists $counts [$tap_net getName]] } {
+      lappend kept $tap
+      continue
+    }
+    foreach iterm [$tap_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        odb::dbInst_destroy [$iterm getInst]
+        break
+      }
+    }
+    utl::info FLW 414 "[$tap_net getName] has no sinks and is taken out"
+    odb::dbNet_destroy $tap_net
+  }
+  set taps $kept
+
   # the west tap waits for the strips' taps
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

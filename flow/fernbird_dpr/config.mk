@@ -66,6 +66,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # trial on the lane's tree-stage views it crawled for over 8 minutes on one net at 13,000 of 30,114
 # nets, and r12's repair stalled at -86.5 ps after 83 minutes.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing weighs each layer's resistance, so that long nets climb to M6 and M7. At the stock
+# setting the nets between the west column and lane 3 ran on M2 to M4 with M7 at 1% of its tracks,
+# and the global-route estimate read setup -283.6 ps at SS (TNS -100.7 ns); with it, on the same
+# clock-tree database, -132.8 ps (TNS -25.5 ns) with M6 at 31% and M7 at 6%.
+export ENABLE_RESISTANCE_AWARE = 1
 # The lane's first routing reached zero markers at its fifth iteration; past the eighth a run is
 # taken as not converging and is finished with its markers for the record.
 export DETAILED_ROUTE_END_ITERATION = 8
