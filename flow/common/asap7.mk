@@ -70,7 +70,8 @@ export POST_DENSITY_FILL_TCL = $(FLOW_COMMON)/eco.tcl
 export ECO_GLOBAL_ROUTE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
-export ECO_HOLD_MARGIN = 6
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
 # Only the changed nets are routed after the ECO (eco_route.tcl). Routed beside the kept wires, the
 # lane of r13 reached zero markers in 2 h 9 min at 10 threads, and its setup at sign-off came within
 # 4 ps of the ECO's own figure, where routing every net afresh (r12) took 2 h 29 min at 8 and lost
@@ -78,7 +79,7 @@ export ECO_HOLD_MARGIN = 6
 # kept 1,277 M1 and 880 M2 spacing markers through its second pass, with the clock nets and the
 # changed cells' nets left regular, and did not converge, so the kept wires stay regular.
 export ECO_ROUTE_HELD = 0
-export ECO_ROUTE_ALL = 0
+export ECO_ROUTE_ALL = 1
 # Far loads of nets still over the slew limit get a buffer every 50 um (the top's reset bypass).
 export ECO_CHAIN_PITCH = 50
 # register clock pins over 60 ps at SS get a leaf buffer (sign-off: 60 ps at TT)

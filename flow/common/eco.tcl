@@ -11,8 +11,8 @@
 #   4. routing, fill and supply connections in a session of its own (eco_route.tcl), which writes
 #      6_1_fill.odb
 # The fill stage clears the route stage's variables, so the ECO has its own: ECO_GLOBAL_ROUTE_TCL,
-# ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_ROUTE_ALL, ECO_HOLD_MARGIN (ps), ECO_CHAIN_PITCH (um)
-# and ECO_CLOCK_SLEW (ps).
+# ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_ROUTE_ALL, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
+# ECO_CHAIN_PITCH (um) and ECO_CLOCK_SLEW (ps).
 set ::eco_block [ord::get_db_block]
 set ::eco_nets [dict create]
 utl::info FLW 740 "ECO on [$::eco_block getName]"
@@ -225,7 +225,10 @@ set_dont_use $delay_cells
 repair_design -verbose
 eco_chain_slow_nets
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# Routing the changed nets again moves slack by a few ps (r14e: dr_rdata[17] from +1.6 ps on the
+# repair's estimate to -5.1 ps routed, tp_data hold from +4.0 to -3.8 ps), so setup is repaired with
+# a margin of ECO_SETUP_MARGIN.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # the scan enable into the SE pins, as sign-off times it in shift (repair.tcl)

@@ -2,9 +2,10 @@
 # and legalized database with the changed nets unrouted (6_eco_placed.odb), and this session routes
 # it, fills it and writes 6_1_fill.odb.
 #
-# Only the unrouted nets are routed, beside the wires that were kept (ECO_ROUTE_ALL = 0, as asap7.mk sets
-# it), or, with ECO_ROUTE_ALL = 1, every signal net afresh along the guides already in the database
-# (the routed design's, and the ECO's incremental global route for the changed nets). Routing beside the kept
+# Every signal net is routed afresh along the guides already in the database (ECO_ROUTE_ALL = 1, as
+# asap7.mk sets it: the routed design's guides, and the ECO's incremental global route for the changed
+# nets), or only the unrouted nets beside the wires that were kept (ECO_ROUTE_ALL = 0). In the lane of
+# r14e the first took 52 min at 12 threads to zero markers, and in r13 the second took 2 h 9 min. Routing beside the kept
 # wires read 278,000 to 533,000 markers at 20 to 40% of the first pass in r10, and 739,962 at 30% in
 # the lane's ECO of r12, after the ECO had extracted the wires in its own session. A probe on the
 # routed lane of r11 that unrouted 200 nets and routed them read 815 markers at 30% without that
