@@ -71,7 +71,7 @@ export ECO_GLOBAL_ROUTE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 6
 # Only the changed nets are routed after the ECO (eco_route.tcl). Routed beside the kept wires, the
 # lane of r13 reached zero markers in 2 h 9 min at 10 threads, and its setup at sign-off came within
 # 4 ps of the ECO's own figure, where routing every net afresh (r12) took 2 h 29 min at 8 and lost

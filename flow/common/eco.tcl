@@ -226,8 +226,8 @@ repair_design -verbose
 eco_chain_slow_nets
 repair_design -verbose
 # Routing the changed nets again moves slack by a few ps (r14e: dr_rdata[17] from +1.6 ps on the
-# repair's estimate to -5.1 ps routed, tp_data hold from +4.0 to -3.8 ps), so setup is repaired with
-# a margin of ECO_SETUP_MARGIN.
+# repair's estimate to -5.1 ps in the flow's final report), so setup is repaired with a margin of
+# ECO_SETUP_MARGIN. A hold margin of 10 ps on the lane of r14e put 354 delay cells in, against 87 at 6.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
