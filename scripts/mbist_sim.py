@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -125,6 +126,28 @@ def digest(command, sources):
     return state.hexdigest()
 
 
+# The bench's initial processes are inlined into one coroutine of over half a million lines, which
+# g++ takes over twelve minutes to compile at -Os and under two at -O0. The files that hold them
+# are compiled at -O0, without the precompiled header of the optimized files, and the netlist keeps
+# the default optimization.
+def bench_makefile(work, top):
+    objects = []
+    pattern = re.compile(rf"^VlCoroutine V{top}___024root___eval_initial__", re.M)
+    for name in sorted(glob.glob(os.path.join(work, "obj_dir", f"V{top}___024root__*.cpp"))):
+        if name.endswith("__Slow.cpp"):
+            continue
+        with open(name) as handle:
+            if pattern.search(handle.read()):
+                objects.append(os.path.basename(name)[:-len(".cpp")] + ".o")
+    path = os.path.join(work, "obj_dir", "bench_objects.mk")
+    with open(path, "w") as handle:
+        for name in objects:
+            handle.write(f"{name}: OPT_FAST = -O0\n")
+            handle.write(f"{name}: VK_PCH_I_FAST = -include V{top}__pch.h\n")
+    print(f"  bench processes compiled at -O0: {' '.join(objects) or 'none found'}", flush=True)
+    return path
+
+
 def bench_lines(output):
     # Verilator's own notices at the end of a run begin with a dash.
     return [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
@@ -203,12 +226,14 @@ def main():
             sources.append(name)
     sources += [cells, stubs, lane, top]
     directories = sorted({os.path.dirname(name) for name in bench_files} | set(include))
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", timescale, "--top-module", bench_top, "-j", str(arguments.threads),
-               "--Mdir", "obj_dir"] + [f"-I{name}" for name in directories] + sources
+               "--output-groups", "0", "--Mdir", "obj_dir"] + [f"-I{name}" for name in directories] + sources
+    make = ["make", "-C", "obj_dir", "-f", f"V{bench_top}.mk", "-f", "bench_objects.mk",
+            "-j", str(arguments.threads), f"V{bench_top}"]
     binary = os.path.join(work, "obj_dir", f"V{bench_top}")
     stamp = os.path.join(work, "build.sha256")
-    wanted = digest(command, sources)
+    wanted = digest(command + make, sources)
     built = ""
     if os.path.exists(stamp):
         with open(stamp) as handle:
@@ -218,9 +243,18 @@ def main():
     else:
         if os.path.exists(stamp):
             os.remove(stamp)
+        if os.path.exists(binary):
+            os.remove(binary)
+        start = time.monotonic()
         log = os.path.join(work, "build.log")
-        if run_step(command, log, work, arguments.timeout) != 0 or not os.path.exists(binary):
-            fail(f"verilator build failed, see {log}")
+        if run_step(command, log, work, arguments.timeout) != 0:
+            fail(f"verilator failed, see {log}")
+
+        bench_makefile(work, bench_top)
+        log = os.path.join(work, "make.log")
+        remaining = arguments.timeout - int(time.monotonic() - start)
+        if run_step(make, log, work, remaining) != 0 or not os.path.exists(binary):
+            fail(f"the model's compile failed, see {log}")
         with open(stamp, "w") as handle:
             handle.write(wanted + "\n")
 
