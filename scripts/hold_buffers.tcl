@@ -4,8 +4,9 @@ set name hold_buffers_[expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEV
 set limit_pct 8.0
 set limit "<[format %g $limit_pct]%"
 
-# repair_timing names every buffer that it inserts for hold hold<N>, and later moves keep the name
-set pattern {(^|/)hold[0-9]+$}
+# repair_timing names every buffer that it inserts for hold hold<N>, and later moves keep the name;
+# the ECO's delay cells for the endpoints that repair_timing leaves are holdleft<N>
+set pattern {(^|/)hold(left)?[0-9]+$}
 
 if { [catch {
   check_env CHECK_LEVEL
