@@ -8,9 +8,9 @@ pair, which the chip's bumps feed at a 48 um pitch onto an M8 and M9 mesh of the
 routed on M1 to M7. The ports and registers are given in Fernbird-DPR interface, and the floorplan and clock
 plan in Fernbird-DPR specification.
 
-The views at hand are those of the lane's run r13 and of the top's run r12, which was built on the lane of
-run r11. Neither level is signed off, and every miss stands in ``signoff/pending``. Lane figures below are
-from r13 unless a row names another run.
+The lane's views are those of run r14 with its ECO (``r14e``), which is signed off. The top's views at hand
+are those of run r12, which was built on the lane of run r11 and is not signed off; every miss stands in
+``signoff/pending``. Lane figures below are from r13 unless a row names another run.
 
 Pins
 ----
@@ -285,10 +285,10 @@ middle of its north edge.
      - 95.2
      - r10
    * - lane ``clk``
-     - 285.3
-     - 215.6
-     - 175.9
-     - r14 (``r14n``, without the ECO)
+     - 286.0
+     - 216.3
+     - 176.7
+     - r14 with its ECO (``r14e``, signed off)
 
 The figures are taken in the functional mode. The ``mgmt_clk`` figure includes the buffer chain at its root that
 aligns it to the register port's core registers for shift (30 BUFx4f in run r10). The top's tree allows for the

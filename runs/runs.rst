@@ -300,4 +300,16 @@ columns stay empty until the clock tree and routing are run.
      - 
      - synthesis and floorplan 2 min, placement 7, clock tree 7, global route 4 (without repair), detailed
        route 51 min (11 threads), fill and final report 7
+   * - r14e
+     - lane, r14 finished with its ECO
+     - ad3bee3
+     - GDS, views, sign-off
+     - +0.9 (sign-off)
+     - 0
+     - +4.6 SS, +2.3 FF (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 7,769
+     - ECO 55 min (routing every net along its guides 52 min, 12 threads), finishing and GDS 4, views 6,
+       sign-off 49 and 40 min; SIGNOFF PASS (dpr_lane_r14e2)
 

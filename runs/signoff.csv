@@ -1,19 +1,19 @@
 name,figure,value
 dpr_lane,bench_header_interval_cycles,4
 dpr_lane,bench_latency_cycles,13
-dpr_lane,cell_area_um2,7748.28
+dpr_lane,cell_area_um2,7769.4
 dpr_lane,core_area_um2,21336.7
 dpr_lane,die_area_um2,21975
 dpr_lane,excepted_endpoints,48
 dpr_lane,exceptions,3
-dpr_lane,hold_slack_ns,-0.001236
+dpr_lane,hold_slack_ns,0.002329
 dpr_lane,multicycles,3
 dpr_lane,period_ns,0.833
-dpr_lane,power_mw,31.1043
-dpr_lane,setup_slack_ns,-0.019151
+dpr_lane,power_mw,31.1292
+dpr_lane,setup_slack_ns,0.000899
 dpr_lane,synth_cells,41195
 dpr_lane,timed_endpoints,80481
-dpr_lane,wire_length_um,398500
+dpr_lane,wire_length_um,398664
 fernbird_dpr,bench_header_interval_cycles,4
 fernbird_dpr,bench_latency_cycles,13
 fernbird_dpr,cell_area_um2,3977.67

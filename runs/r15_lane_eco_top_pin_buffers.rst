@@ -1,0 +1,132 @@
+R15: the lane's ECO routed along its guides, and the top on resistance-aware global routing
+==========================================================================================
+
+The lane of r14 (routed, 0 markers) was finished with its routed-database ECO as ``r14e``, on ad3bee3's ECO:
+the SDC read again on the extracted wires, a delay cell in front of each hold endpoint that repair_timing
+leaves, and every signal net routed again along the guides already in the database. The top was then taken
+from r14's placement through new clock-tree and global-route trials to a routed build (``tct``) on the views
+of ``r14e``.
+
+Lane ECO (r14e)
+---------------
+
+In r14's ECO, repair_timing ran 1,640 hold rounds without a change at ``tp_data[28]`` into ``u_tbuf``,
+whose input buffer drives 12 registers, and read its hold 8.6 ps worse than sign-off did. The second came from
+the SDC that the route stage wrote, which counts the port budgets from ``u_csum.pair_weights[7]`` (285.4 ps at
+SS), the register nearest the mean when the tree was built; sign-off picks ``u_xbar.g_mux[4].entry[8]`` (293.9
+ps) on the routed design. Read again on the extracted wires, the ECO's first figures now equal sign-off's
+r14n run::
+
+  [INFO FLW-0741] routed: WC setup WNS -19.2 ps TNS -72.5 ps, hold WNS -1.5 ps TNS -3.3 ps
+  [INFO FLW-0753] hold leftovers: 43 pins within 6 ps of hold got HB1xp67_ASAP7_75t_L
+  [INFO FLW-0753] hold leftovers: 28 pins within 6 ps of hold got HB2xp67_ASAP7_75t_L
+  [INFO FLW-0753] hold leftovers: 16 pins within 6 ps of hold got HB3xp67_ASAP7_75t_L
+  [INFO FLW-0741] repaired, unextracted new wires: WC setup WNS 1.6 ps TNS 0.0 ps, hold WNS 4.0 ps TNS 0.0 ps
+  [INFO FLW-0742] ECO: 416 cells new, resized or moved, 765 nets routed again
+
+Routing every net again along its guides took 51 min 56 s at 12 threads (8.9 CPU-hours, 22.5 GB peak) to zero
+markers in five passes (17,870, 3,167, 2,421, 37, 0); r13's routing beside the kept wires took 2 h 9 min. The
+whole ECO ran 55 min, finishing and GDS 4 min, and the views 2 min a corner.
+
+``signoff run signoff/dpr_lane.toml -j 3 --record`` on the result (``dpr_lane_r14e``, 49 min) passed every
+check that it ran but two, and those failed only because their pending rows had nothing left under them::
+
+  FAIL  slack        72 of 73 items passed
+        fail pending/*: nothing fails under the pending row dpr_lane:slack: remove the row
+  FAIL  electrical   25 of 26 items passed
+        fail pending/*: nothing fails under the pending row dpr_lane:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r14n (no ECO)
+     - r14e
+   * - setup, SS (func, capture, mbist)
+     - -19.2 ps
+     - +0.9 ps (``u_xbar.beat_data[74]``)
+   * - setup, FF
+     - passes
+     - +81.0 ps
+   * - hold, SS / FF
+     - -1.2 ps / passes
+     - +4.6 ps (``tp_data[47]`` into ``u_tbuf``) / +2.3 ps
+   * - worst slew, SS
+     - 0.3406 ns on 9 pins (limit 0.32)
+     - 0.2813 ns
+   * - power, TT
+     - 31.1 mW
+     - 31.1 mW
+   * - cell area
+     - 7,748.3 um2
+     - 7,769.4 um2
+
+The rows dpr_lane:slack and dpr_lane:electrical were removed from signoff/pending, and the lane was signed off
+again on the same database, on commit 5ec072e's configuration (``signoff run signoff/dpr_lane.toml -j 4
+--record``, ``dpr_lane_r14e2``, 40 min)::
+
+  SIGNOFF PASS dpr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... cell_area_um2=7769.4 wire_length_um=3.9866e+05 power_mw=31.129 period_ns=0.833
+           setup_slack_ns=0.000899 hold_slack_ns=0.002329 timed_endpoints=80481
+
+This is the lane's first sign-off pass. It is not the clean ``make signoff`` that closure asks for: the
+database is r14's clean build finished with an ECO on ad3bee3's scripts, and the flow has changed since at
+the top only (and in the ECO's margins and routing, which a clean build of the lane would use). The flow's own final report reads setup -5.1 ps at ``dr_rdata[17]`` and
+hold -3.8 ps, since it times with the SDC written before the ECO read its own again.
+
+The project's layout checks on r14e: hold buffers 7.26% (5,465 HB4xp67 from repair_timing and the ECO's 87
+delay cells; the check now counts both), SLVT 9.0%, aspect 1.194, and utilization 53.2% against the band of
+43.2 to 52.8% (fail, pending row lane_utilization).
+
+A second ECO round (``r14f``) on r14e with setup and hold margins of 10 ps changed 2,532 cells and put in 354
+delay cells. It was stopped before its routing, since its routing and the top's would not both fit in memory,
+and the hold margin went back to 6 ps (a1dffd3).
+
+Top trials at global route
+--------------------------
+
+Each trial starts from r14's placed top and is judged at global route, with global-route parasitics, one
+corner a session. The lanes' views are r14n's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup WNS / TNS, SS
+     - lanes' clock pins, SS
+     - M6 / M7 use
+   * - r14's tree, stock global route
+     - -283.6 ps / -100.7 ns
+     - 405.7 to 463.2 ps
+     - 10.4% / 1.0%
+   * - r14's tree, ``-critical_nets_percentage 20``
+     - -353.6 ps / -104.9 ns
+     - 449.6 to 470.6 ps
+     - 9.3% / 1.0%
+   * - r14's tree, ``-resistance_aware``
+     - -132.8 ps / -25.5 ns
+     - 377.8 to 379.5 ps
+     - 31.3% / 6.3%
+   * - a buffer beside each lane's clock pin, ``-resistance_aware``
+     - -83.3 ps / -21.5 ns
+     - 390.6 to 392.5 ps
+     - 28.6% / 5.9%
+   * - the same with the three sinkless clock taps taken out (tct)
+     - -86.0 ps / -21.0 ns
+     - 390.1 to 391.9 ps
+     - 28.5% / 5.4%
+
+In r14 the pair buffers drove two lanes' clock pins 73 um either side each, and those stages took 80 to 110 ps.
+With a BUFx12f 3 um north of each pin, fed by the pair buffer, the four pins lie within 1.9 ps. Resistance-aware
+global routing lifts the long nets between the west column and the lanes to M6 and M7; the timing-driven layer
+assignment (critical nets) left them on M2 to M4 and was worse. In tct the top's registers sit at a mean of
+683.6 ps at SS and 413.7 ps at FF, and the lanes' registers (pins plus the views' 285.3 and 175.9 ps) 7.6 ps
+ahead at SS and 16.1 ps behind at FF.
+
+At the tree stage the top's hold repair put in 4,169 buffers, and repair_timing could not mend
+``u_egress3.lane_pb_credit`` (-55.2 ps): the same stall as the lane's ``tp_data``, which the ECO's delay cells
+now mend. Most of those buffers serve the top's input staging registers. Their input delay counts from a
+register near the mean at the early clock, and the capture register's clock is late by the 5% derate of about
+600 ps of insertion plus its own branch: at FF on ``oh_data[237]`` into ``u_ingress1.oh_spare_data[109]``, the
+reference register sits at 516.6 ps and the capture register at 620.0 ps, and each such input took two
+HB4xp67.
