@@ -242,18 +242,24 @@ xcheck:
 	python3 scripts/xcheck.py --top $(XCHECK_TOP) --lane $(XCHECK_LANE) --work $(CURDIR)/build/xcheck
 
 # both levels from a clean checkout to GDS, then sign-off and the project's own checks; every
-# step runs, and the target fails if any of them failed
-.PHONY: signoff
-signoff: lane-views top-views
+# step runs, and the target fails if any of them failed. The lane's sign-off runs beside the top's
+# build, and the two netlist simulations side by side.
+SIGNOFF_CORES ?= 4
+.PHONY: signoff signoff-lane signoff-top
+signoff:
 	status=0; \
-	signoff run signoff/dpr_lane.toml --out build/signoff/dpr_lane || status=1; \
-	signoff run signoff/fernbird_dpr.toml --out build/signoff/fernbird_dpr || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lane signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_ODB=6_final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory mbist-sim || status=1; \
+	$(MAKE) --no-print-directory -k -j2 scan-shift mbist-sim || status=1; \
 	exit $$status
+
+signoff-lane: lane-views
+	signoff run signoff/dpr_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/dpr_lane
+
+signoff-top: top-views
+	signoff run signoff/fernbird_dpr.toml -j $(SIGNOFF_CORES) --out build/signoff/fernbird_dpr
 
 # memory test through the test access port on the final netlists of both levels together
 mbist-sim:
