@@ -128,11 +128,19 @@ proc eco_hold_leftovers { } {
   set sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
   set inserted 0
   foreach cell $sizes {
+    # endpoints from the text report: get_property on a path end aborted OpenROAD in the top's
+    # second ECO round (tct2)
     set pins {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set pin [get_property $path_end endpoint]
-      if { [get_property $pin slack_max] < 60 } {
+    with_output_to_variable text {
+      report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -digits 3
+    }
+    foreach line [split $text \n] {
+      if { ![regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> pin_name] } {
+        continue
+      }
+      set pin [sta::find_pin $pin_name]
+      if { $pin == "NULL" || $pin == "" || [get_property $pin slack_max] < 60 } {
         continue
       }
       if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm == "NULL" || $iterm == "" ||

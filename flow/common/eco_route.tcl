@@ -188,6 +188,14 @@ if { [env_var_equals ECO_ROUTE_HELD 1] } {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    # The incremental global route does not weigh resistance, so a level that routes with it
+    # (ECO_RESISTANCE_AWARE) is routed globally afresh. In the top's ECO of tct, the changed long
+    # nets kept incremental guides on M2 and M3 (wire17425 to place9901, 167 um apart, with 353 ps
+    # in the stage), and setup went from -201.2 ps routed to -275.7 ps after the ECO.
+    if { [env_var_equals ECO_RESISTANCE_AWARE 1] } {
+      source $::env(ECO_GLOBAL_ROUTE_TCL)
+      global_route -verbose -resistance_aware
+    }
   } else {
     source $::env(ECO_GLOBAL_ROUTE_TCL)
     global_route -verbose

@@ -71,6 +71,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # and the global-route estimate read setup -283.6 ps at SS (TNS -100.7 ns); with it, on the same
 # clock-tree database, -132.8 ps (TNS -25.5 ns) with M6 at 31% and M7 at 6%.
 export ENABLE_RESISTANCE_AWARE = 1
+# the fill stage clears the route stage's variables, so the ECO's routing has its own
+export ECO_RESISTANCE_AWARE = 1
 # The lane's first routing reached zero markers at its fifth iteration; past the eighth a run is
 # taken as not converging and is finished with its markers for the record.
 export DETAILED_ROUTE_END_ITERATION = 8
