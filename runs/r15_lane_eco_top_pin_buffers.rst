@@ -7,6 +7,14 @@ leaves, and every signal net routed again along the guides already in the databa
 from r14's placement through new clock-tree and global-route trials to a routed build (``tct``) on the views
 of ``r14e``.
 
+.. image:: images/dpr_lane_routed_r14e.png
+   :width: 300
+
+.. image:: images/fernbird_dpr_routed_tct.png
+   :width: 600
+
+The lane of r14e and the top of tct, routed and finished with their ECOs.
+
 Lane ECO (r14e)
 ---------------
 
@@ -130,3 +138,57 @@ register near the mean at the early clock, and the capture register's clock is l
 600 ps of insertion plus its own branch: at FF on ``oh_data[237]`` into ``u_ingress1.oh_spare_data[109]``, the
 reference register sits at 516.6 ps and the capture register at 620.0 ps, and each such input took two
 HB4xp67.
+
+Top build (tct)
+---------------
+
+tct is r14's placed top with the tree of 889d621 (a buffer beside each lane's clock pin, sinkless taps taken
+out) and resistance-aware global routing, routed in 61 min at 11 threads to zero markers (9,458, 1,161, 770,
+... 4, 0), and finished with the ECO of d6265e3 (setup margin 10 ps, every net routed again along its guides)
+on the views of r14e. The ECO's routing took 43 min 42 s to zero markers, 47 min in all::
+
+  [INFO FLW-0741] routed: WC setup WNS -201.2 ps TNS -28019.5 ps, hold WNS -35.2 ps TNS -61.6 ps
+  [INFO FLW-0741] routed: BC setup WNS 107.9 ps TNS 0.0 ps, hold WNS -13.4 ps TNS -316.9 ps
+  [INFO FLW-0422] port registers of clk: 246 delay buffers, 86 balancing buffers taken out, 6 registers moved up a stage, now 716.8 to 770.9 ps against a mean of 742.4 ps
+  [INFO FLW-0745] chain buffers: 183 on 45 nets over the slew limit
+  [INFO FLW-0753] hold leftovers: 126 pins within 6 ps of hold got HB1xp67_ASAP7_75t_L
+  [INFO FLW-0741] repaired, unextracted new wires: WC setup WNS -50.1 ps TNS -11691.8 ps, hold WNS -7.7 ps TNS -21.4 ps
+  [INFO FLW-0742] ECO: 2867 cells new, resized or moved, 4862 nets routed again
+
+The ECO made setup worse once routed: the flow's final report reads -275.7 ps at SS (TNS -49.7 ns), against
+-201.2 ps before it. The changed nets kept the guides of the ECO's incremental global route, which does not
+weigh resistance, and the detailed router ran them on M2 and M3. The worst path, from the core reset stage to
+``u_regport.errors[3][8]``, crosses 167 um from ``wire17425`` (a BUFx2 with 47.4 fF of load) to ``place9901``
+on M2 and M3 with detours of up to 60 um, and that stage takes 353 ps. The ECO's routing now routes such a
+level globally afresh with resistance weighed (ECO_RESISTANCE_AWARE); a second round on tct with it (tct2) is
+below.
+
+The project's checks on tct with the lane of r14e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r14 (lane r14n, no top ECO)
+     - tct (lane r14e)
+   * - flat setup at SS, func / shift
+     - -314.9 / -209.3 ps
+     - -275.7 / -180.5 ps
+   * - flat hold at FF, func / shift
+     - -31.5 / -31.5 ps
+     - -20.4 / -35.8 ps
+   * - core-clock skew, SS / FF
+     - 132.3 / 93.2 ps
+     - 107.8 / 95.6 ps (pass at FF)
+   * - SDC warnings and unannotated drivers in the flat session
+     - 64 and 3
+     - 0 and 0
+   * - hold buffers, top
+     - 11.17%
+     - 12.48%
+   * - SLVT, top
+     - 4.2%
+     - 5.7%
+
+At SS the four lanes' registers now sit at means of 684.8 to 690.6 ps, within 8 ps of the top's 682.9; the skew
+comes from the top's own registers (601.5 to 705.2 ps, earliest ``u_egress0.error_sent``).

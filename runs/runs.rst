@@ -312,4 +312,16 @@ columns stay empty until the clock tree and routing are run.
      - 7,769
      - ECO 55 min (routing every net along its guides 52 min, 12 threads), finishing and GDS 4, views 6,
        sign-off 49 and 40 min; SIGNOFF PASS (dpr_lane_r14e2)
+   * - tct
+     - top, r14's placement with a buffer at each lane clock pin, resistance-aware global route, one ECO
+     - 889d621 (tree, global route), d6265e3 (ECO)
+     - GDS, views, sign-off
+     - -275.7 (sign-off; -201.2 before the ECO)
+     - -49,653 (flow's final report)
+     - -24.4 SS, -26.6 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 
+     - clock tree 6 min, global route 7 (2 threads), detailed route 61 min (11 threads), ECO 47, finishing
+       and GDS 6, views 2, sign-off (-j 5)
 
