@@ -9,8 +9,8 @@ routed on M1 to M7. The ports and registers are given in Fernbird-DPR interface,
 plan in Fernbird-DPR specification.
 
 The lane's views are those of run r14 with its ECO (``r14e``), which is signed off. The top's views at hand
-are those of run r12, which was built on the lane of run r11 and is not signed off; every miss stands in
-``signoff/pending``. Lane figures below are from r13 unless a row names another run.
+are those of run tct, built on the lane of r14 and finished on the views of r14e, which is not signed off;
+every miss stands in ``signoff/pending``. Lane figures below are from r13 unless a row names another run.
 
 Pins
 ----
@@ -270,20 +270,20 @@ middle of its north edge.
      - FF (ps)
      - views
    * - top ``clk``
-     - 720.6
-     - 560.5
-     - 468.3
-     - r10
+     - 670.1
+     - 505.9
+     - 412.7
+     - tct
    * - top ``mgmt_clk``
-     - 705.2
-     - 519.2
-     - 410.4
-     - r10
+     - 673.5
+     - 490.6
+     - 382.8
+     - tct
    * - top ``tck``
-     - 165.2
-     - 119.9
-     - 95.2
-     - r10
+     - 162.2
+     - 116.4
+     - 91.3
+     - tct
    * - lane ``clk``
      - 286.0
      - 216.3
@@ -291,10 +291,10 @@ middle of its north edge.
      - r14 with its ECO (``r14e``, signed off)
 
 The figures are taken in the functional mode. The ``mgmt_clk`` figure includes the buffer chain at its root that
-aligns it to the register port's core registers for shift (30 BUFx4f in run r10). The top's tree allows for the
-lane's latency from the lane's views, so the top's figures change with every new lane view and must be read
-from the views that go with the netlist in use. The top's rows above are those of r10 and have not been
-measured on a later top.
+aligns it to the register port's core registers for shift (30 BUFx4f at the tree stage and 2 more in the ECO
+of run tct). The top's tree allows for the lane's latency from the lane's views, so the top's figures change
+with every new lane view and must be read from the views that go with the netlist in use. The top's rows above
+are those of run tct, which is not signed off.
 
 In run r10, flat timing put the top's registers at a mean of 733.3 ps at SS and the lanes' registers at 708.0
 to 711.0 ps. The top's own registers spread over 232.5 ps, however, so the core-clock skew across the hierarchy
