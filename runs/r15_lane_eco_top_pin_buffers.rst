@@ -163,6 +163,26 @@ on M2 and M3 with detours of up to 60 um, and that stage takes 353 ps. The ECO's
 level globally afresh with resistance weighed (ECO_RESISTANCE_AWARE); a second round on tct with it (tct2) is
 below.
 
+``signoff run signoff/fernbird_dpr.toml -j 5 --record`` on tct with lane r14e's results and views
+(``fernbird_dpr_tct``, 75 min, drc the last and longest)::
+
+  OPEN  slack        65 of 84 items passed
+        fail setup/func/SS: -0.27572 ns, u_reset.core_stage[1]$_DFF_PN0_/QN to u_regport.errors[3][8]$_SDFFCE_PN0P_/D; 934 of 10962 endpoints miss
+        fail hold/func/FF: -0.026629 ns, pb_credit[0] to u_egress0.lane_pb_credit$_SDFF_PP0_/D; 22 of 10953 endpoints miss
+        fail output_setup/shift/SS: -0.18334 ns, u_lane3/scan_out[4] to scan_out[4]; 7 of 630 endpoints miss
+        fail hold/shift/SS: -0.044901 ns, u_regport.m_req$_SDFFE_PN0P_/QN to u_regport.u_req_sync.meta$_DFF_P_/D
+  OPEN  electrical   13 of 25 items passed
+        fail slew/func/SS: 82 pins over; worst _24984_/A 0.9382 ns (at most 0.32)
+  FAIL  clocks       44 of 45 items passed
+        fail pending/*: nothing fails under the pending row fernbird_dpr:clocks: remove the row
+  FAIL  levels       1 of 2 items passed
+        fail pending/*: nothing fails under the pending row fernbird_dpr:levels: remove the row
+  SIGNOFF FAIL fernbird_dpr (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical
+
+Clocks (port registers within 41.65 ps of the mean, clock slew) and levels (the lane passed its own run on
+this GDS) now pass, and their pending rows were removed. drc, lvs, macros, power (170.1 mW), ir, gatesim and
+mutants pass.
+
 The project's checks on tct with the lane of r14e:
 
 .. list-table::
