@@ -156,17 +156,24 @@ the routed layers.
   over each lane, at a quarter and three quarters of its width. The west column has a tap of its own, delayed
   to the strips' taps. Each sink goes onto its nearest tap, and the builder makes the trees below the taps and
   the clock gates.
-- **Lane clock pins.** They are held out of the top's tree and fed by a trunk of their own along the lanes'
-  north edges, one buffer for each pair of lanes. Delay buffers on the earlier side then bring the top's
-  registers and the lanes' registers, which sit the lane's mean latency (from its timing view) behind its pin,
-  to the same mean arrival.
+- **Lane clock pins.** They are held out of the top's tree and fed by a trunk of their own, 5 um inside the
+  core's north edge, to a junction over the lanes' middle. The junction drives one buffer for each pair of
+  lanes, and each pair buffer drives a BUFx12f 3 um north of each lane's clock pin, so that the pins lie
+  within 2 ps of each other. Delay buffers on the earlier side then bring the top's registers and the lanes'
+  registers, which sit the lane's mean latency (from its timing view) behind its pin, to the same mean
+  arrival.
+- **Clock taps.** A strip tap that gets no sink is taken out with its buffer.
+- **Global routing.** The top routes globally with resistance weighed, so that long nets between the west
+  column and the lanes run on M6 and M7; the routed-database ECO's routing does the same.
 - **mgmt_clk for shift.** In shift, ``clk`` and ``mgmt_clk`` come in phase from the tester, and the register
   port's fields pass from the management half to the core half on functional paths. The ``mgmt_clk`` tree is
   therefore delayed to the register port's core registers by a chain of BUFx4f at its port, sized in the
   clock-tree stage from the measured insertion delays (about 17 ps a buffer at SS), and mended on the
   extracted wires by the routed-database ECO.
 - **Delay cells.** The HB delay cells serve hold repair only; setup and slew repair never place them
-  (``flow/common/repair.tcl``).
+  (``flow/common/repair.tcl``). In the routed-database ECO, each hold endpoint that repair_timing leaves within
+  its margin gets an HB1xp67, then HB2xp67 and HB3xp67 where still short, in front of its pin, if the pin's
+  setup slack is at least 60 ps.
 - **Scan enable hold.** The flow times the main mode, where ``scan_en`` is held low, so each hold repair (at
   the clock-tree stage, at global route and in the routed-database ECO) is followed by one more with
   ``scan_en`` free, at its shift budget's minimum of 0 ps after the registers' mean, for its hold into the
