@@ -212,3 +212,15 @@ The project's checks on tct with the lane of r14e:
 
 At SS the four lanes' registers now sit at means of 684.8 to 690.6 ps, within 8 ps of the top's 682.9; the skew
 comes from the top's own registers (601.5 to 705.2 ps, earliest ``u_egress0.error_sent``).
+
+On the final netlists of lane r14e and the top of tct::
+
+  scan shift: 38666 bits checked, 0 mismatches
+  PASS: 8 chains of 4832 to 4833 flops shifted 9666 cycles with verilator
+  PASS: no control output unknown in 240 core cycles after reset
+  MBIST PASS: 16 macros, status 00001 after 3145 core cycles, 3 stuck cells flagged
+
+The memory test took 84 min at 3 threads: 12.8 min of Verilator, 24.0 min of compiling (the bench's inlined
+processes at -O0, 5ec072e) and 47.2 min of simulation. The static drop summed over both levels at 1.25 times
+the workload is 1.809% against 3% (scripts/ir_drop.py on both sign-off reports; estimates, typical-only SRAM
+views).
