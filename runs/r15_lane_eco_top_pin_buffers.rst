@@ -224,3 +224,41 @@ The memory test took 84 min at 3 threads: 12.8 min of Verilator, 24.0 min of com
 processes at -O0, 5ec072e) and 47.2 min of simulation. The static drop summed over both levels at 1.25 times
 the workload is 1.809% against 3% (scripts/ir_drop.py on both sign-off reports; estimates, typical-only SRAM
 views).
+
+Second ECO round on the top (tct2)
+----------------------------------
+
+tct's finished database went through the ECO again on 49c13d7's scripts, whose routing runs a fresh
+resistance-aware global route at the top before every net is routed in detail. The first attempt died in
+the OOM killer beside the sign-off runs, and the second aborted in ``get_property`` on a path end in the
+delay-cell pass, which now reads its endpoints from the text report. The third ran at 6 threads::
+
+  [INFO FLW-0741] routed: WC setup WNS -275.7 ps TNS -58075.7 ps, hold WNS -26.2 ps TNS -33.4 ps
+  [INFO FLW-0741] routed: BC setup WNS 68.0 ps TNS 0.0 ps, hold WNS -25.7 ps TNS -139.8 ps
+  [INFO FLW-0754] hold leftovers: 0 delay cells
+  [INFO FLW-0741] repaired, unextracted new wires: WC setup WNS -40.6 ps TNS -1325.6 ps, hold WNS -5.2 ps TNS -7.2 ps
+  [INFO FLW-0742] ECO: 1391 cells new, resized or moved, 2581 nets routed again
+
+Detailed routing took 1 h 17 min at 6 threads to zero markers (9,608, 1,406, 800, 29, 10, 10, 0), and the
+whole ECO 88 min. The flow's final report (extracted, the ECO's SDC) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tct
+     - tct2
+   * - setup WNS / TNS, SS
+     - -275.7 ps / -49.7 ns
+     - -148.2 ps / -8.5 ns
+   * - hold WNS, SS / FF
+     - -38.1 / -32.9 ps
+     - -42.0 / -37.4 ps
+   * - M6 / M7 use at the ECO's global route
+     - (incremental guides)
+     - 23.0% / 3.6%
+
+The worst setup paths now run from ``u_egress1.reset_q`` and ``u_egress2.reset_q`` into the enable of
+``u_beat_gate``'s clock gate (-148.2 and -128.3 ps), the class that r10 met at -619.6 ps. The hold misses
+that remain have less than 60 ps of setup slack at their pins, so the delay-cell pass left them. tct2 has no
+GDS, views or sign-off.

@@ -324,4 +324,15 @@ columns stay empty until the clock tree and routing are run.
      - 
      - clock tree 6 min, global route 7 (2 threads), detailed route 61 min (11 threads), ECO 47, finishing
        and GDS 6, views 2, sign-off (-j 5)
+   * - tct2
+     - top, a second ECO round on tct with a resistance-aware global route
+     - 49c13d7
+     - ECO routed, flow's final report
+     - -148.2 (flow's final report)
+     - -8,538
+     - -42.0 SS, -37.4 FF (flow's final report)
+     - 0
+     - 0 router markers
+     - 
+     - ECO 88 min, detailed route 1 h 17 min (6 threads)
 
