@@ -243,23 +243,49 @@ xcheck:
 
 # both levels from a clean checkout to GDS, then sign-off and the project's own checks; every
 # step runs, and the target fails if any of them failed. The lane's sign-off runs beside the top's
-# build, and the two netlist simulations side by side.
+# build. After the top's views, three strands run side by side: the top's sign-off with the checks
+# that read both sign-off runs (flat timing on their netlists and parasitics, the summed drop), the
+# memory-test simulation, and the chain check, the four-state check, the shift simulation and the
+# layout checks. Threads: NUM_CORES for the flows, SIGNOFF_CORES for each sign-off run, SIM_CORES
+# for each simulation, CHECK_CORES for the checks after the top's sign-off.
 SIGNOFF_CORES ?= 4
-.PHONY: signoff signoff-lane signoff-top
+SIGNOFF_TOP_CORES ?= 6
+SIM_CORES ?= 3
+CHECK_CORES ?= 6
+SIGNOFF_ARGS ?= --record
+.PHONY: signoff signoff-lane signoff-top signoff-top-checks signoff-tests
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-lane signoff-top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory scan-check SCAN_ODB=6_final.odb || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory -k -j2 scan-shift mbist-sim || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lane top-views || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-top-checks mbist-sim signoff-tests \
+	  NUM_CORES=$(SIM_CORES) || status=1; \
 	exit $$status
 
 signoff-lane: lane-views
-	signoff run signoff/dpr_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/dpr_lane
+	signoff run signoff/dpr_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/dpr_lane
 
 signoff-top: top-views
-	signoff run signoff/fernbird_dpr.toml -j $(SIGNOFF_CORES) --out build/signoff/fernbird_dpr
+	signoff run signoff/fernbird_dpr.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) --out build/signoff/fernbird_dpr
+
+# the top's sign-off (its views are built by then), then flat timing on both sign-off runs' netlists and parasitics and the drop
+signoff-top-checks:
+	status=0; \
+	signoff run signoff/fernbird_dpr.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) \
+	  --out build/signoff/fernbird_dpr || status=1; \
+	LANE_SIGNOFF=build/signoff/dpr_lane TOP_SIGNOFF=build/signoff/fernbird_dpr CHECKS_OUT=build/checks_flat \
+	  CHECK_THREADS=$(CHECK_CORES) scripts/run_checks.sh flat || status=1; \
+	CHECKS_OUT=build/checks_ir scripts/run_checks.sh ir || status=1; \
+	exit $$status
+
+# the chain check on the final databases, the four-state check, the shift simulation and the
+# layout checks
+signoff-tests:
+	status=0; \
+	$(MAKE) --no-print-directory scan-check SCAN_ODB=6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	CHECKS_OUT=build/checks_layout CHECK_THREADS=$(SIM_CORES) scripts/run_checks.sh layout || status=1; \
+	exit $$status
 
 # memory test through the test access port on the final netlists of both levels together
 mbist-sim:

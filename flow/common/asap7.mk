@@ -69,7 +69,9 @@ export PORT_CLOCK_HELD = scan_en test_mode
 export POST_DENSITY_FILL_TCL = $(FLOW_COMMON)/eco.tcl
 export ECO_GLOBAL_ROUTE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 export ECO_FILL_CELLS = $(FILL_CELLS)
-export ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
+# The ECO's routing reaches zero markers at its fifth to seventh pass (lane r14e, top tcu); past the
+# eighth a run is taken as not converging and is finished with its markers for the record.
+export ECO_ROUTE_END_ITERATION = 8
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 6
 # Only the changed nets are routed after the ECO (eco_route.tcl). Routed beside the kept wires, the

@@ -55,9 +55,12 @@ export HOLD_SLACK_MARGIN = 6
 # routing
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
-# The lane's first routing reached zero markers at its fifth iteration; past the eighth a run is
-# taken as not converging and is finished with its markers for the record.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The first detailed routing runs its first pass only. Its wires are extracted for the routed-database
+# ECO (eco.tcl) and then replaced, since the ECO routes every net afresh to zero markers
+# (ECO_ROUTE_END_ITERATION, asap7.mk). The first pass lays every net along its guides; the passes
+# after it mend local spacing and shorts and took 40 of the lane's 54 min in r14 and 41 of the
+# top's 58 min in tcu at 12 threads.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # finishing
 # Fill goes in after detailed routing, so decap cells, whose M1 shapes the router never saw,

@@ -78,9 +78,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ENABLE_RESISTANCE_AWARE = 1
 # the fill stage clears the route stage's variables, so the ECO's routing has its own
 export ECO_RESISTANCE_AWARE = 1
-# The lane's first routing reached zero markers at its fifth iteration; past the eighth a run is
-# taken as not converging and is finished with its markers for the record.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The first detailed routing runs its first pass only. Its wires are extracted for the routed-database
+# ECO (eco.tcl) and then replaced, since the ECO routes every net afresh to zero markers
+# (ECO_ROUTE_END_ITERATION, asap7.mk). The first pass lays every net along its guides; the passes
+# after it mend local spacing and shorts and took 40 of the lane's 54 min in r14 and 41 of the
+# top's 58 min in tcu at 12 threads.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # the top's own edits in the routed-database ECO (asap7.mk, eco_edits.tcl)
 export ECO_EDITS_TCL = $(BLOCK_DIR)/eco_edits.tcl
