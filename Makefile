@@ -2,7 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 export FLOW_HOME
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+# The flow runs one step at a time (-j1) even under a parallel make: its floorplan SDC is written
+# beside the floorplan database and has no rule of its own, so a parallel make stops at it.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 LANE_WORK ?= $(CURDIR)/build/dpr_lane
 TOP_WORK ?= $(CURDIR)/build/fernbird_dpr
 LANE_VIEWS ?= $(LANE_WORK)/views
@@ -257,8 +259,13 @@ SIGNOFF_ARGS ?= --record
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-lane top-views || status=1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-top-checks mbist-sim signoff-tests \
-	  NUM_CORES=$(SIM_CORES) || status=1; \
+	if [ -f $(TOP_VIEWS)/fernbird_dpr.gds ]; then \
+	  $(MAKE) --no-print-directory -k -j3 signoff-top-checks mbist-sim signoff-tests \
+	    NUM_CORES=$(SIM_CORES) || status=1; \
+	else \
+	  echo "make signoff: no views of the top, so its sign-off, checks and simulations did not run"; \
+	  status=1; \
+	fi; \
 	exit $$status
 
 signoff-lane: lane-views
