@@ -55,11 +55,12 @@ export HOLD_SLACK_MARGIN = 6
 # routing
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
-# The first detailed routing runs its first pass only. Its wires are extracted for the routed-database
-# ECO (eco.tcl) and then replaced, since the ECO routes every net afresh to zero markers
-# (ECO_ROUTE_END_ITERATION, asap7.mk). The first pass lays every net along its guides; the passes
-# after it mend local spacing and shorts and took 40 of the lane's 54 min in r14 and 41 of the
-# top's 58 min in tcu at 12 threads.
+# The first detailed routing stops after its second pass (-droute_end_iter 1 runs passes 0 and 1). Its
+# wires are extracted for the routed-database ECO (eco.tcl) and then replaced, since the ECO routes
+# every net afresh to zero markers (ECO_ROUTE_END_ITERATION, asap7.mk). The first pass lays every net
+# along its guides and the second mends most local spacing and shorts; the passes after them took 40 of
+# the lane's 54 min in r14 and 41 of the top's 58 min in tcu at 12 threads. In r17 the lane's routing
+# stage took 35 min (passes of 14.5 and 19.5 min, 3,037 markers left).
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # finishing
