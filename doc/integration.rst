@@ -8,10 +8,9 @@ pair, which the chip's bumps feed at a 48 um pitch onto an M8 and M9 mesh of the
 routed on M1 to M7. The ports and registers are given in Fernbird-DPR interface, and the floorplan and clock
 plan in Fernbird-DPR specification.
 
-The lane's views are those of run r14 with its ECO (``r14e``), which is signed off. The top's views at hand
-are those of run tcu2, built from synthesis on the views of r14e and finished with two ECO rounds (tcu and
-tcu2), which is not signed off;
-every miss stands in ``signoff/pending``. Lane figures below are from r13 unless a row names another run.
+The views at hand are those of run r17, the first clean ``make signoff`` of one commit (9c7512f): the lane's,
+which is signed off, and the top's, built from synthesis on them and finished with one ECO round, which is not
+signed off; every miss stands in ``signoff/pending``. Lane figures below are from r13 unless a row names another run.
 
 Pins
 ----
@@ -271,31 +270,31 @@ middle of its north edge.
      - FF (ps)
      - views
    * - top ``clk``
-     - 682.0
-     - 518.5
-     - 425.2
-     - tcu2
+     - 682.2
+     - 519.5
+     - 426.3
+     - r17
    * - top ``mgmt_clk``
-     - 679.2
-     - 494.6
-     - 385.7
-     - tcu2
+     - 681.9
+     - 496.7
+     - 387.3
+     - r17
    * - top ``tck``
-     - 162.5
-     - 116.7
-     - 91.6
-     - tcu2
+     - 163.5
+     - 117.4
+     - 92.3
+     - r17
    * - lane ``clk``
      - 286.0
-     - 216.3
-     - 176.7
-     - r14 with its ECO (``r14e``, signed off)
+     - 216.1
+     - 176.3
+     - r17 (signed off)
 
 The figures are taken in the functional mode. The ``mgmt_clk`` figure includes the buffer chain at its root that
 aligns it to the register port's core registers for shift (sized at the tree stage and mended in each ECO
 round). The top's tree allows for the lane's latency from the lane's views, so the top's figures change
 with every new lane view and must be read from the views that go with the netlist in use. The top's rows above
-are those of run tcu2, which is not signed off.
+are those of run r17, which is not signed off.
 
 In run r10, flat timing put the top's registers at a mean of 733.3 ps at SS and the lanes' registers at 708.0
 to 711.0 ps. The top's own registers spread over 232.5 ps, however, so the core-clock skew across the hierarchy
@@ -413,9 +412,9 @@ minimum-header traffic, taken at the workload's own power (Fernbird-DPR specific
      - limit
      - run
    * - power at SS under the sustained workload, block (each lane counted at the power of its own run)
-     - 169.59 mW
+     - 169.76 mW
      - \-
-     - sign-off of the top of tcu with the lane of r14e (``fernbird_dpr_tcu``)
+     - sign-off of the top of r17 with the lane of r17 (``fernbird_dpr``, 9c7512f)
    * - power at SS under the sustained workload, the top's own cells and template banks
      - 44.99 mW
      - \-
@@ -423,23 +422,23 @@ minimum-header traffic, taken at the workload's own power (Fernbird-DPR specific
    * - power at SS under the sustained workload, lane
      - 31.13 mW
      - \-
-     - sign-off of r14e (``dpr_lane_r14e2``)
+     - sign-off of the lane of r17 (``dpr_lane``, 9c7512f)
    * - static drop, top, VDD
      - 1.12%
      - 2.0%
-     - ``fernbird_dpr_tcu``, 14 x 5 bumps (315 VDD and 210 VSS feed points) and the M8 and M9 mesh
+     - sign-off of the top of r17, 14 x 5 bumps (315 VDD and 210 VSS feed points) and the M8 and M9 mesh
    * - static drop, top, VSS
      - 1.22%
      - 2.0%
-     - ``fernbird_dpr_tcu``, as above
+     - sign-off of the top of r17, as above
    * - static drop, lane
      - 0.24% VDD, 0.23% VSS
      - 0.4%
-     - ``dpr_lane_r14e2``
+     - sign-off of the lane of r17
    * - static drop of both levels summed, at 1.25 times the workload
-     - 1.708% VDD, 1.807% VSS
+     - 1.708% VDD, 1.808% VSS
      - 3%
-     - scripts/ir_drop.py on the reports of ``dpr_lane_r14e2`` and ``fernbird_dpr_tcu``
+     - scripts/ir_drop.py on both sign-off reports of r17
 
 Every figure in this table is an estimate, since the SRAM macros have typical views only. The macros are
 counted at 5 mW for each 256x128 and 3 mW for each 256x64 at one access a cycle. The top's drop of r12,
@@ -605,11 +604,11 @@ with the mode files of both levels, as sign-off and flat timing do. ``make lane-
 placed lane's abstract and models, without a clock tree, so its latency reads 0, and it serves only the early
 top netlist of CI.
 
-The top's models rest on the lane's timing model of r11 and on the SRAM macros' typical views, so their arcs
-are estimates. The top's views of r12 also come from a layout that misses timing at SS by 177.5 ps in setup and
-at FF by 70.3 ps in hold, and the lane's of r13 from one that misses hold at FF by 22.6 ps (their sign-off
-runs). The views of a signed-off block will come from a passing run of
-``make signoff``, which builds the lane's views before the top's.
+The top's models rest on the lane's timing model and on the SRAM macros' typical views, so their arcs are
+estimates. Both levels' views at hand come from run r17, the first clean ``make signoff`` of one commit
+(9c7512f), which builds the lane's views before the top's. The lane's are signed off (``dpr_lane``, SIGNOFF
+PASS); the top's come from a layout that misses setup at SS by 122.0 ps and hold by 20.0 ps at SS and 16.8 ps at FF, with 80 pins over the slew
+limit at SS and 11 port registers up to 53.1 ps from the mean (its sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -618,11 +617,12 @@ runs). The views of a signed-off block will come from a passing run of
      - views at hand
      - run
    * - top
-     - GDS, LEF, Liberty, SPEF and latency at SS, TT and FF, netlist, SDC, chain file
-     - r12
+     - GDS, LEF, Liberty, SPEF and latency at SS, TT and FF, netlist, SDC, chain file, scan chain definitions
+       of the top and of the chip chains
+     - r17
    * - lane
      - the same set, and the scan chain definitions traced in the final database
-     - r13
+     - r17
 
 Test access
 -----------

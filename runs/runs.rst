@@ -370,3 +370,30 @@ columns stay empty until the clock tree and routing are run.
      - 4,070.3
      - ECO 68 min (8 threads), final report 6, GDS 4, views 2, sign-off 40 min (-j 8); the first attempt was
        ended by the kernel for memory beside tcu's sign-off
+   * - r17
+     - lane, ``make signoff`` from an empty build folder
+     - 9c7512f
+     - GDS, views, sign-off
+     - +8.1 (sign-off; -18.3 routed, -6.7 in the flow's final report)
+     - 0
+     - +1.8 SS, +4.2 FF (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 7,765.6
+     - synthesis 2 min, floorplan 1, placement 5, clock tree 5.5, global route 8, detailed route 35 (two
+       passes, 12 threads), ECO 61 (12 threads), final report, GDS and views 9; 2 h 7 min to the views;
+       sign-off 42 min (-j 4, beside the top's build); SIGNOFF PASS (dpr_lane), and SIGNOFF PASS with
+       ``--release``
+   * - r17
+     - top, ``make signoff`` on the lane's views of r17
+     - 9c7512f
+     - GDS, views, sign-off
+     - -122.0 (sign-off; -55.3 routed, -139.3 in the flow's final report)
+     - -15,240 (sign-off)
+     - -20.0 SS, -16.8 FF (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 4,025.3
+     - synthesis and floorplan 2 min, placement 10, clock tree 4.5, global route 5, detailed route 31 (two
+       passes, 12 threads), ECO 46 (12 threads), final report, GDS and views 10; 1 h 49 min to the views;
+       sign-off 54 min (-j 6, beside the simulations); SIGNOFF OPEN (fernbird_dpr)
