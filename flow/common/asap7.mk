@@ -74,10 +74,11 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_END_ITERATION = 8
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 6
-# Only the changed nets are routed after the ECO (eco_route.tcl). Routed beside the kept wires, the
-# lane of r13 reached zero markers in 2 h 9 min at 10 threads, and its setup at sign-off came within
-# 4 ps of the ECO's own figure, where routing every net afresh (r12) took 2 h 29 min at 8 and lost
-# 38 ps. With the kept wires held as fixed shapes instead (ECO_ROUTE_HELD = 1), the lane's ECO of r14
+# The ECO routes every signal net afresh along the guides (ECO_ROUTE_ALL = 1, eco_route.tcl); a level
+# can keep its clock wires (ECO_KEEP_CLOCK_WIRES = 1). Routed beside all the kept wires instead
+# (ECO_ROUTE_ALL = 0), the lane of r13 reached zero markers in 2 h 9 min at 10 threads, and its setup
+# at sign-off came within 4 ps of the ECO's own figure, where routing every net afresh (r12) took
+# 2 h 29 min at 8 and lost 38 ps. With the kept wires held as fixed shapes instead (ECO_ROUTE_HELD = 1), the lane's ECO of r14
 # kept 1,277 M1 and 880 M2 spacing markers through its second pass, with the clock nets and the
 # changed cells' nets left regular, and did not converge, so the kept wires stay regular.
 export ECO_ROUTE_HELD = 0

@@ -5,14 +5,17 @@
 #   1. extraction of the routed wires in a session of its own (eco_extract.tcl), read for every corner
 #   2. the level's own edits (ECO_EDITS_TCL: eco_edits_physical, then eco_edits_timed, which sees
 #      the extracted parasitics), the port registers' clocks (port_clocks.tcl), leaf buffers for
-#      slow register clock pins, then slew, capacitance, setup and hold repair in the flow's mode,
-#      and hold repair once more with scan_en free
+#      slow register clock pins, then slew and capacitance repair, hold cells taken out of paths
+#      that miss setup where hold allows (ECO_SHED_HOLD, hold_shed.tcl), setup and hold repair in
+#      the flow's mode, and hold repair once more with scan_en free
 #   3. legalization, the changed nets unrouted, and the database written as 6_eco_placed.odb
 #   4. routing, fill and supply connections in a session of its own (eco_route.tcl), which writes
 #      6_1_fill.odb
 # The fill stage clears the route stage's variables, so the ECO has its own: ECO_GLOBAL_ROUTE_TCL,
 # ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_ROUTE_ALL, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
-# ECO_CHAIN_PITCH (um) and ECO_CLOCK_SLEW (ps).
+# ECO_CHAIN_PITCH (um) and ECO_CLOCK_SLEW (ps); and, each off unless set to 1, ECO_ESTIMATE_CHANGED
+# (the changed nets estimated from placement, below), ECO_SHED_HOLD (hold_shed.tcl) and
+# ECO_KEEP_CLOCK_WIRES (eco_route.tcl).
 set ::eco_block [ord::get_db_block]
 set ::eco_nets [dict create]
 utl::info FLW 740 "ECO on [$::eco_block getName]"
@@ -265,6 +268,17 @@ remove_fillers
 file delete -force $::env(RESULTS_DIR)/6_eco.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_COMMON)/eco_extract.tcl \
   >@ stdout 2>@ stderr
+# With ECO_ESTIMATE_CHANGED = 1 the nets that the ECO creates or whose pins it changes are estimated
+# from placement (the clock nets on M5, as at the tree), and the others keep their extracted wires:
+# the placement estimate is made first and the extraction read over it, so that the resizer, which
+# estimates again only the nets that it changes, finds the estimate set. Read only from the
+# extraction, a new net has no wire at all, and a changed one keeps the wire of its old pins. On the
+# routed top of r17, a BUFx4f put 125 um from its load read 0 fF on its output net that way, against
+# 57.3 fF estimated, and the path through it 445.8 ps of setup slack against -89.0 ps estimated.
+if { [env_var_equals ECO_ESTIMATE_CHANGED 1] } {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
@@ -285,9 +299,19 @@ foreach inst [$::eco_block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Incremental global routing follows the repair's changes, for the estimates of new wires.
+# Incremental global routing follows the repair's changes, for the estimates of new wires and the
+# guides of the changed nets. With ECO_ESTIMATE_CHANGED = 1 there is none: the changed nets are
+# estimated from placement, and the routing session routes every net globally afresh
+# (ECO_RESISTANCE_AWARE = 1). With both, the resizer read a merged net from the global route that it
+# did not yet connect, and the top's ECO stopped at its first buffer removal (t18b, GRT-0703).
 source $::env(ECO_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+set ::eco_incremental [expr {![env_var_equals ECO_ESTIMATE_CHANGED 1]}]
+if { !$::eco_incremental && ![env_var_equals ECO_RESISTANCE_AWARE 1] } {
+  utl::error FLW 762 "ECO_ESTIMATE_CHANGED = 1 needs ECO_RESISTANCE_AWARE = 1, which routes the changed nets globally"
+}
+if { $::eco_incremental } {
+  global_route -start_incremental
+}
 if { [llength [info procs eco_edits_physical]] } {
   eco_touch [eco_edits_physical $::eco_block]
 }
@@ -322,10 +346,18 @@ set_dont_use $delay_cells
 repair_design -verbose
 eco_chain_slow_nets
 repair_design -verbose
+# hold cells that the clock-tree stage put on paths that now miss setup, where hold allows
+# (hold_shed.tcl, ECO_SHED_HOLD = 1)
+if { [env_var_equals ECO_SHED_HOLD 1] } {
+  source $::env(FLOW_COMMON)/hold_shed.tcl
+  eco_touch [shed_hold_cells $::eco_block]
+}
 # Routing the changed nets again moves slack by a few ps (r14e: dr_rdata[17] from +1.6 ps on the
 # repair's estimate to -5.1 ps in the flow's final report), so setup is repaired with a margin of
 # ECO_SETUP_MARGIN. A hold margin of 10 ps on the lane of r14e put 354 delay cells in, against 87 at 6.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# the scan outputs, as sign-off times them in shift (repair.tcl, SCAN_OUT_DELAY)
+::scan_out_setup [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # the scan enable into the SE pins, as sign-off times it in shift (repair.tcl)
@@ -357,7 +389,9 @@ dict for {name net} $::eco_nets {
   }
 }
 utl::info FLW 742 "ECO: $changed cells new, resized or moved, [dict size $::eco_nets] nets routed again"
-global_route -end_incremental
+if { $::eco_incremental } {
+  global_route -end_incremental
+}
 
 # A database that needed no change keeps its routing.
 if { $changed == 0 && [dict size $::eco_nets] == 0 } {

@@ -159,6 +159,17 @@ proc eco_read_wires { def_file names } {
   return $copied
 }
 
+# a routed net's wire as its encoded entries, to see whether the router changed it
+proc eco_wire_signature { net } {
+  set wire [$net getWire]
+  set entries {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    lappend entries [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $entries
+}
+
+set kept_clock {}
 if { [env_var_equals ECO_ROUTE_HELD 1] } {
   set held_dir $::env(RESULTS_DIR)/eco_held
   file mkdir $held_dir
@@ -183,11 +194,22 @@ if { [env_var_equals ECO_ROUTE_HELD 1] } {
     # Every signal net's wires go, and its global-route guides stay: the routed design's guides for
     # the nets that were kept, and the ECO's incremental global route for the changed ones. The
     # detailed router follows the same guides, so the wires keep their layers and paths.
+    # With ECO_KEEP_CLOCK_WIRES = 1 the clock nets keep their wires: the ECO balanced the tree on
+    # them, and the nets that it changed were unrouted there. In the top of r17 the ECO's tap balance
+    # read the north taps' registers at 712.6 to 734.8 ps at SS, and the same taps read 746.5 to 775.8
+    # ps on the wires of the ECO's routing.
+    set kept_clock {}
     foreach net [[ord::get_db_block] getNets] {
-      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+      if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
       }
+      if { [env_var_equals ECO_KEEP_CLOCK_WIRES 1] && [$net getSigType] == "CLOCK" } {
+        dict set kept_clock [$net getName] [eco_wire_signature $net]
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
     }
+    utl::info FLW 759 "ECO routing: [dict size $kept_clock] clock nets keep their wires"
     # The incremental global route does not weigh resistance, so a level that routes with it
     # (ECO_RESISTANCE_AWARE) is routed globally afresh. In the top's ECO of tct, the changed long
     # nets kept incremental guides on M2 and M3 (wire17425 to place9901, 167 um apart, with 353 ps
@@ -203,6 +225,16 @@ if { [env_var_equals ECO_ROUTE_HELD 1] } {
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  set changed_clock 0
+  dict for {name signature} $kept_clock {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" || [eco_wire_signature $net] != $signature } {
+      incr changed_clock
+    }
+  }
+  if { [dict size $kept_clock] > 0 } {
+    utl::info FLW 760 "ECO routing: $changed_clock of [dict size $kept_clock] kept clock nets' wires changed by the router"
+  }
 }
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect

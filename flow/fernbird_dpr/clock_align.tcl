@@ -153,10 +153,11 @@ proc clock_align { block } {
 # apart: in tct the north strip's taps came 12 to 41 ps later than at global route and the south
 # strip's 38 to 51 ps earlier, so that the taps' register means spread from 676.2 to 767.1 ps at SS
 # (global route: 717.2 to 757.6). A tap whose registers' mean lies more than 10 ps ahead of the
-# mean of all the top's registers of clk gets a chain of BUFx4f in front of its buffer's input,
-# beside it, one for each whole step (17 ps at first, then as measured). The tap's own net and
-# everything below it keep their routed wires; the new nets are a few um long. Late taps are left:
-# the chains move the mean toward them. Returns the nets whose pins changed.
+# mean of all the top's registers of clk gets a chain of BUFx4f behind its buffer's output, beside
+# it, one for each whole step (17 ps at first, then as measured). The strip net in front of the tap
+# and everything below the chain keep their routed wires; the tap's own net and the chain's nets are
+# a few um long. Late taps are left: the chains move the mean toward them. Returns the nets whose
+# pins changed.
 proc tap_register_means { block } {
   set taps [dict create]
   set all {}
@@ -226,17 +227,30 @@ proc balance_taps { block } {
           set driver [$iterm getInst]
         }
       }
-      if { $driver == "" || [$driver findITerm A] == "NULL" } {
+      if { $driver == "" || [$driver findITerm Y] == "NULL" } {
         continue
       }
-      lassign [[$driver findITerm A] getAvgXY] found x y
+      # The chain goes behind the tap's buffer, between it and its loads, so that the long strip net
+      # in front of the tap keeps its routed wire. In front of the buffer (up to t18) the strip net
+      # changed its pins and was routed again: in t18 the north taps' inputs came 36 to 66 ps later
+      # after the ECO's routing than the ECO had read them on the placement estimate of the changed
+      # strip nets (clknet_north_half1_0 from 35.3 to 48.9 fF extracted).
+      lassign [[$driver findITerm Y] getAvgXY] found x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set load [sta::find_pin [$driver getName]/A]
       for { set i 0 } { $i < $count } { incr i } {
-        set upper [[$driver findITerm A] getNet]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $load] -location $location \
+        set loads {}
+        foreach iterm [$tap_net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
           -buffer_name clkbuf_tap_balance -net_name clknet_tap_balance
-        lappend nets $upper [[$driver findITerm A] getNet]
+        foreach iterm [$tap_net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend nets $tap_net [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
         incr inserted
         dict incr chains $name
         dict incr round_counts $name

@@ -91,6 +91,18 @@ export ECO_EDITS_TCL = $(BLOCK_DIR)/eco_edits.tcl
 # input-capture registers short of hold take an earlier clock in the ECO (eco.tcl)
 export ECO_HOLD_SKEW = 1
 export ECO_HOLD_SKEW_WINDOW = 30
+# The ECO estimates the nets that it changes from placement instead of reading them from the old
+# extraction, takes out hold cells where hold allows, first on paths that miss setup and then
+# everywhere else (hold_shed.tcl), and its routing keeps the clock wires on which it balanced the
+# taps (eco.tcl, eco_route.tcl). On r17's routed top, the estimate, the shedding on setup paths and
+# the kept clock wires gave setup -57.4 ps at sign-off against r17's -122.0 ps (run t18, in the run
+# record R18).
+export ECO_ESTIMATE_CHANGED = 1
+export ECO_SHED_HOLD = 1
+export ECO_SHED_HOLD_ALL = 1
+export ECO_KEEP_CLOCK_WIRES = 1
+# the scan outputs' shift budget in the core clock's frame, for the ECO's setup repair (repair.tcl)
+export SCAN_OUT_DELAY = -583.5
 # M5 straps keep 0.5 um from the lanes' south and north edges (lane_edges.tcl)
 export LANE_STRAP_CLEARANCE = 0.5
 
