@@ -397,3 +397,18 @@ columns stay empty until the clock tree and routing are run.
      - synthesis and floorplan 2 min, placement 10, clock tree 4.5, global route 5, detailed route 31 (two
        passes, 12 threads), ECO 46 (12 threads), final report, GDS and views 10; 1 h 49 min to the views;
        sign-off 54 min (-j 6, beside the simulations); SIGNOFF OPEN (fernbird_dpr)
+   * - t18
+     - top, the ECO again on r17's routed top, with the changed nets estimated, hold cells taken out on
+       setup paths and the clock wires kept (69bbf1b less its scan-output pass, tap chains behind the
+       buffers and shedding beyond setup paths)
+     - 69bbf1b
+     - GDS, views, sign-off
+     - -57.4 (sign-off; -44.2 in the ECO, -57.9 in the flow's final report)
+     - -10,220 (sign-off)
+     - -3.5 SS, -13.7 FF (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 3,992.5
+     - ECO 78 min (12 threads, beside t20 and t21), final report, GDS and views 7, sign-off 57 min (-j 6);
+       SIGNOFF FAIL (open slack, clocks, electrical; levels failed on the lane's record, kept in another
+       clone)
