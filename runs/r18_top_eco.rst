@@ -98,9 +98,15 @@ Sign-off of t18 against r17's top (same lane, same routed database before the EC
    * - flat timing, setup at SS (func / shift)
      - -147.7 / -261.8 ps
      - -152.8 / -306.9 ps
+   * - flat timing, hold at SS / FF (shift at FF)
+     - -46.1 / -20.9 ps (-32.8 ps)
+     - -21.2 / -13.1 ps (-30.1 ps)
    * - skew across the hierarchy at SS
      - 127.3 ps
      - 118.8 ps
+   * - hold cells' share of the top's cell area
+     - 13.29%
+     - 12.50%
 
 Where the clock went
 --------------------
@@ -149,3 +155,17 @@ t20 and t21
 t20 took out 365 more hold cells beyond the setup paths (37.25 um2) and opened the eight scan-output gates
 for its setup repair; the kernel ended its routing for memory in the fourth pass (1,657 markers), beside
 t18's sign-off and t21's routing. t21 runs the ECO of 69bbf1b.
+
+What stays open after t18
+-------------------------
+
+- Flat timing's worst setup path (-152.8 ps at SS) is ``u_regport.dr_wdata[5]`` into ``u_lane3/dr_wdata_q[5]``:
+  the top's last BUFx6f drives 89.6 fF to lane 3's pin, which sees 623 ps of slew, and the lane's input hold
+  cell then takes 294 ps. The lane's timing view gives its pins no slew limit, so neither the flow's repair
+  nor sign-off's electrical check sees that slew; timed on the top's database with the lane's view (a probe
+  of t18 at SS), paths from ``u_regport`` into the lanes do not miss. A slew limit on the lanes' input pins in the top's constraints would let
+  both see it; it is not in 69bbf1b.
+- The router still changes kept clock nets (543 of 1,259 in t18), among them the north strip's trunk.
+- The inputs' capture registers sit ahead of the register that their budgets count from, and hold cells
+  that the ECO puts in against its own reading of the clock stay on those paths.
+
