@@ -153,11 +153,10 @@ proc clock_align { block } {
 # apart: in tct the north strip's taps came 12 to 41 ps later than at global route and the south
 # strip's 38 to 51 ps earlier, so that the taps' register means spread from 676.2 to 767.1 ps at SS
 # (global route: 717.2 to 757.6). A tap whose registers' mean lies more than 10 ps ahead of the
-# mean of all the top's registers of clk gets a chain of BUFx4f behind its buffer's output, beside
-# it, one for each whole step (17 ps at first, then as measured). The strip net in front of the tap
-# and everything below the chain keep their routed wires; the tap's own net and the chain's nets are
-# a few um long. Late taps are left: the chains move the mean toward them. Returns the nets whose
-# pins changed.
+# mean of all the top's registers of clk gets a chain of BUFx4f in front of its buffer's input,
+# beside it, one for each whole step (17 ps at first, then as measured). The tap's own net and
+# everything below it keep their routed wires; the new nets are a few um long. Late taps are left:
+# the chains move the mean toward them. Returns the nets whose pins changed.
 proc tap_register_means { block } {
   set taps [dict create]
   set all {}
@@ -227,30 +226,24 @@ proc balance_taps { block } {
           set driver [$iterm getInst]
         }
       }
-      if { $driver == "" || [$driver findITerm Y] == "NULL" } {
+      if { $driver == "" || [$driver findITerm A] == "NULL" } {
         continue
       }
-      # The chain goes behind the tap's buffer, between it and its loads, so that the long strip net
-      # in front of the tap keeps its routed wire. In front of the buffer (up to t18) the strip net
-      # changed its pins and was routed again: in t18 the north taps' inputs came 36 to 66 ps later
-      # after the ECO's routing than the ECO had read them on the placement estimate of the changed
-      # strip nets (clknet_north_half1_0 from 35.3 to 48.9 fF extracted).
-      lassign [[$driver findITerm Y] getAvgXY] found x y
+      # The chain goes in front of the tap's buffer. Behind it (t21), the strip nets in front of the
+      # taps kept their extracted wires, the ECO read the north strip's taps as late as they are and
+      # padded every other tap up to a register mean of 747.4 ps, and the template banks' clocks and
+      # the lanes' registers, which the balance leaves alone, stayed about 100 ps ahead of the north
+      # ingress registers: setup -115.7 ps at a bank's address in the flow's final report, against
+      # -57.9 ps with the chains in front (t18), where the ECO reads the changed strip nets on their
+      # placement estimate and the north taps 36 to 66 ps early.
+      lassign [[$driver findITerm A] getAvgXY] found x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set load [sta::find_pin [$driver getName]/A]
       for { set i 0 } { $i < $count } { incr i } {
-        set loads {}
-        foreach iterm [$tap_net getITerms] {
-          if { [$iterm isInputSignal] } {
-            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          }
-        }
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
+        set upper [[$driver findITerm A] getNet]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $load] -location $location \
           -buffer_name clkbuf_tap_balance -net_name clknet_tap_balance
-        foreach iterm [$tap_net getITerms] {
-          if { [$iterm isInputSignal] } {
-            lappend nets $tap_net [[[$iterm getInst] findITerm Y] getNet]
-          }
-        }
+        lappend nets $upper [[$driver findITerm A] getNet]
         incr inserted
         dict incr chains $name
         dict incr round_counts $name

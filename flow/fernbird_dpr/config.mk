@@ -92,16 +92,19 @@ export ECO_EDITS_TCL = $(BLOCK_DIR)/eco_edits.tcl
 export ECO_HOLD_SKEW = 1
 export ECO_HOLD_SKEW_WINDOW = 30
 # The ECO estimates the nets that it changes from placement instead of reading them from the old
-# extraction, takes out hold cells where hold allows, first on paths that miss setup and then
-# everywhere else (hold_shed.tcl), and its routing keeps the clock wires on which it balanced the
-# taps (eco.tcl, eco_route.tcl). On r17's routed top, the estimate, the shedding on setup paths and
-# the kept clock wires gave setup -57.4 ps at sign-off against r17's -122.0 ps (run t18, in the run
-# record R18).
+# extraction, takes out hold cells on paths that miss setup where hold allows (hold_shed.tcl), and
+# its routing keeps the clock wires on which it balanced the taps (eco.tcl, eco_route.tcl). On r17's
+# routed top these gave setup -57.4 ps at sign-off against r17's -122.0 ps (run t18, in the run
+# record R18). Taking hold cells out everywhere else too (ECO_SHED_HOLD_ALL) lowered the hold cells'
+# share from 12.50 to 11.54% in t21 but left hold at -22.5 ps at FF in the flow's final report
+# against t18's -13.0 ps, so it stays off.
 export ECO_ESTIMATE_CHANGED = 1
 export ECO_SHED_HOLD = 1
-export ECO_SHED_HOLD_ALL = 1
 export ECO_KEEP_CLOCK_WIRES = 1
-# the scan outputs' shift budget in the core clock's frame, for the ECO's setup repair (repair.tcl)
+# The scan outputs' shift budget in the core clock's frame, for the ECO's setup repair (repair.tcl).
+# In t21 the pass read them repaired to within -8.6 ps, and sign-off still read scan_out[3] at
+# -277.3 ps in shift, 308 ps of it from the 45 fF wire into its gate and the gate; why the ECO read
+# that stage so much faster is not yet found.
 export SCAN_OUT_DELAY = -583.5
 # M5 straps keep 0.5 um from the lanes' south and north edges (lane_edges.tcl)
 export LANE_STRAP_CLEARANCE = 0.5
