@@ -13,7 +13,8 @@ Runs: ``t18`` (the ECO of 69bbf1b less the scan-output pass, the shedding beyond
 chains behind the buffers), ``t20`` (t18 with the shedding everywhere and the scan-output pass; ended by the
 kernel for memory in its routing, beside t18's sign-off and t21) and ``t21`` (the ECO of 69bbf1b). Three
 earlier starts stopped at once and are named in the code comments: t18a and t18b at GRT-0703, and t20a,
-whose scan-output pass let scan_en free.
+whose scan-output pass let scan_en free. The ECO that stays, as of 7dcd48f, is t18's with the scan-output
+pass.
 
 What the probes on r17's final top showed
 -----------------------------------------
@@ -141,8 +142,8 @@ chains in front of the tap buffers, were read on a placement estimate (the equal
 again (``clknet_north_half1_0`` from 35.3 to 48.9 fF). On t18's worst setup path the register that the
 inputs' budgets count from sits at 738 ps (SS, without derate) and the capturing register
 ``u_ingress1.lane_oh_data[87]`` at 692 ps, and the path carries two HB4xp67 of 106.8 and 122.1 ps, one of them
-from the ECO's own hold repair, which put 462 cells in against the clock that it read. From 69bbf1b the tap chains go behind the tap
-buffers, so that the strip nets keep their pins and wires (t21).
+from the ECO's own hold repair, which put 462 cells in against the clock that it read. 69bbf1b put the tap chains behind the tap
+buffers, so that the strip nets keep their pins and wires (t21, below); 7dcd48f put them back.
 
 .. image:: images/fernbird_dpr_routed_t18.png
    :width: 600
@@ -154,7 +155,48 @@ t20 and t21
 
 t20 took out 365 more hold cells beyond the setup paths (37.25 um2) and opened the eight scan-output gates
 for its setup repair; the kernel ended its routing for memory in the fourth pass (1,657 markers), beside
-t18's sign-off and t21's routing. t21 runs the ECO of 69bbf1b.
+t18's sign-off and t21's routing. t21 ran the ECO of 69bbf1b: t18's with the scan-output pass, hold cells taken
+out everywhere, and the tap chains behind the tap buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - ECO
+     - 1 h 57 min (6 threads, beside t18's sign-off and t20; 19.0 GB peak)
+     - tap balance 30 BUFx4f on 15 taps, tap means 732.7 to 763.5 ps against a register mean of 747.4 ps,
+       lanes' registers 684.5 ps; 100 hold cells out on setup paths and 230 elsewhere (23.47 um2); scan
+       outputs from -170.8 to better than -8.6 ps on the ECO's reading; repaired: setup -51.6 ps, hold -40.5 ps
+       at SS and -37.2 ps at FF; 1,659 cells new, resized or moved, 3,438 nets routed again; 549 of 1,274 kept
+       clock nets changed by the router; markers 11,733, 2,448, 2,131, 34, 1, 1 and 0
+   * - final report, GDS, views
+     - 13 min
+     - setup -115.7 ps at SS (TNS -9.15 ns), hold -18.8 ps at SS and -22.5 ps at FF
+   * - sign-off
+     - ended after its timing reports, at 9 min, for the session's end
+     - from its timing reports: setup -115.7 ps at SS in func; hold -17.4 / -16.4 / -20.0 ps at SS / TT / FF;
+       shift output setup -277.3 ps at SS (``scan_out[3]``), -68.8 ps at TT; shift hold -24.4 ps at SS and
+       -32.5 ps at FF; no other check was read
+   * - hold cells' share (the layout check's script on t21's database)
+     - 
+     - 11.54% (t18 12.50%)
+
+With the chains behind the tap buffers the ECO read the north strip's taps as late as they are, padded every
+other tap up to a register mean of 747.4 ps, and left the template banks' clocks, which the balance does not
+count, and the lanes' registers behind: the worst setup path runs from ``u_ingress3.fetch_index[6]``, clocked at
+785.9 ps through the north tap 6 and its chain, to ``u_tmpl.u_bank2.u_ram/addr_in[6]``, clocked at 614.8 ps
+(both at SS with the derate). Inputs gained (``oh_data`` into ``u_ingress``: 314 endpoints, worst -29.1 ps in a
+probe at SS, against 676 and -79.6 ps for t18), so the loss is in the clock's target, not in the reading.
+
+The scan-output pass read the outputs repaired in the ECO, but sign-off read ``scan_out[3]`` at -277.3 ps, 308
+ps of it in the 45 fF wire into its gate ``_25011_`` and the gate; why the ECO read that stage so much faster is
+not found.
+
+7dcd48f puts the chains back in front of the tap buffers and takes hold cells out on setup paths only, and
+keeps the scan-output pass, which read no worse than t18 without it (-278.9 ps). The ECO of 7dcd48f has not been run as such; it is t18's with
+the scan-output pass.
 
 What stays open after t18
 -------------------------
@@ -164,7 +206,7 @@ What stays open after t18
   cell then takes 294 ps. The lane's timing view gives its pins no slew limit, so neither the flow's repair
   nor sign-off's electrical check sees that slew; timed on the top's database with the lane's view (a probe
   of t18 at SS), paths from ``u_regport`` into the lanes do not miss. A slew limit on the lanes' input pins in the top's constraints would let
-  both see it; it is not in 69bbf1b.
+  both see it; it is not in 7dcd48f.
 - The router still changes kept clock nets (543 of 1,259 in t18), among them the north strip's trunk.
 - The inputs' capture registers sit ahead of the register that their budgets count from, and hold cells
   that the ECO puts in against its own reading of the clock stay on those paths.

@@ -412,3 +412,16 @@ columns stay empty until the clock tree and routing are run.
      - ECO 78 min (12 threads, beside t20 and t21), final report, GDS and views 7, sign-off 57 min (-j 6);
        SIGNOFF FAIL (open slack, clocks, electrical; levels failed on the lane's record, kept in another
        clone)
+   * - t21
+     - top, the ECO of 69bbf1b on r17's routed top (t18's with the scan-output pass, hold cells taken out
+       everywhere hold allows, and the tap chains behind the tap buffers)
+     - 69bbf1b
+     - GDS, views, sign-off ended after its timing reports
+     - -115.7 (sign-off's timing report and the flow's final report; -51.6 in the ECO)
+     - -9,152 (the flow's final report)
+     - -17.4 SS, -20.0 FF (sign-off's timing reports)
+     - 0
+     - 0 router markers
+     - \-
+     - ECO 117 min (6 threads, beside t18's sign-off and t20), final report, GDS and views 13, sign-off ended
+       at 9 min for the session's end
