@@ -55,7 +55,7 @@ proc ::scan_enable_hold { command } {
 # pin). The gates stay open and the outputs keep the delay, with a minimum of 0, for the rest of the
 # session.
 # the instance that drives a net, or ""
-proc ::net_driver { net } {
+proc ::driver_of_net { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       return [$iterm getInst]
@@ -82,7 +82,7 @@ proc ::scan_out_setup { command } {
     set net [[$block findBTerm [get_full_name $output]] getNet]
     set gate ""
     while { $net != "NULL" && $gate == "" } {
-      set driver [::net_driver $net]
+      set driver [::driver_of_net $net]
       if { $driver == "" } {
         break
       }
@@ -108,7 +108,7 @@ proc ::scan_out_setup { command } {
           incr opened
           break
         }
-        set driver [::net_driver $source]
+        set driver [::driver_of_net $source]
         if { $driver == "" } {
           break
         }
