@@ -13,7 +13,8 @@
 #      6_1_fill.odb
 # The fill stage clears the route stage's variables, so the ECO has its own: ECO_GLOBAL_ROUTE_TCL,
 # ECO_FILL_CELLS, ECO_ROUTE_END_ITERATION, ECO_ROUTE_ALL, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
-# ECO_CHAIN_PITCH (um) and ECO_CLOCK_SLEW (ps); and, each off unless set to 1, ECO_ESTIMATE_CHANGED
+# ECO_CHAIN_PITCH (um) and ECO_CLOCK_SLEW (ps); ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, for
+# repair_design, unset for none); and, each off unless set to 1, ECO_ESTIMATE_CHANGED
 # (the changed nets estimated from placement, below), ECO_SHED_HOLD (hold_shed.tcl) and
 # ECO_KEEP_CLOCK_WIRES (eco_route.tcl).
 set ::eco_block [ord::get_db_block]
@@ -341,11 +342,24 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
 # (GRT-0703), so those nets get the buffer chains instead.
 # The HB delay cells, freed for hold repair, are held back until then: as wire buffers they left
 # 1.17 ns of slew on a 50 fF wire (r10).
+# The ECO's routing lays every signal net again, so a net's neighbours, and with them its coupling, are
+# not those of the extraction that the repair reads. On the top of t18, of 4,031 nets over 5 fF, the
+# tenth with the most growth had 23 to 35% more capacitance at sign-off than in the ECO's extraction,
+# and the worst 2 to 3.5 times as much (net12067 into the scan_out[4] gate: 18.4 fF read, 45.6 fF
+# signed off, 0.561 ns of slew against 0.32). ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, unset for
+# none) have repair_design leave that much room under the limits.
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
-repair_design -verbose
+set design_margins {}
+if { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] } {
+  lappend design_margins -slew_margin $::env(ECO_SLEW_MARGIN)
+}
+if { [env_var_exists_and_non_empty ECO_CAP_MARGIN] } {
+  lappend design_margins -cap_margin $::env(ECO_CAP_MARGIN)
+}
+repair_design -verbose {*}$design_margins
 eco_chain_slow_nets
-repair_design -verbose
+repair_design -verbose {*}$design_margins
 # hold cells that the clock-tree stage put on paths that now miss setup, where hold allows
 # (hold_shed.tcl, ECO_SHED_HOLD = 1)
 if { [env_var_equals ECO_SHED_HOLD 1] } {
