@@ -19,12 +19,14 @@
 # (RSZ-0097 on every cell of a first trial that searched -through the cells), so the hold paths
 # through a cell are found from its startpoints to its endpoints.
 
-# Whether a hold cell can come out: 1 where every corner's worst hold path through it keeps the margin.
+# Whether a hold cell can come out: 1 where every corner's worst hold path through it keeps the margin,
+# and otherwise the reason: "path" (no hold path through it among the worst found) or the corner whose
+# hold slack is short.
 proc shed_hold_fits { inst_name margin corners } {
   set starts [get_fanin -to [get_pins $inst_name/A] -startpoints_only -flat]
   set ends [get_fanout -from [get_pins $inst_name/Y] -endpoints_only -flat]
   if { [llength $starts] == 0 || [llength $ends] == 0 } {
-    return 0
+    return path
   }
   foreach corner $corners {
     set through ""
@@ -46,14 +48,18 @@ proc shed_hold_fits { inst_name margin corners } {
       }
     }
     # no path through the cell among the worst ones found: the cell stays
-    if { $through == "" || [lindex $through 0] - [lindex $through 1] < $margin } {
-      return 0
+    if { $through == "" } {
+      return path
+    }
+    if { [lindex $through 0] - [lindex $through 1] < $margin } {
+      return $corner
     }
   }
   return 1
 }
 
-# Takes a hold cell out with the resizer, which merges its nets and estimates the merged net; returns
+# Takes a buffer out with the resizer (a hold cell here, a tap chain buffer in the top's clock_align.tcl),
+# which merges its nets and estimates the merged net; returns
 # the net that is left, or "".
 proc shed_hold_remove { block inst } {
   set name [$inst getName]
@@ -98,16 +104,22 @@ proc shed_hold_cells { block } {
       }
     }
     set shed 0
+    set reasons [dict create]
     foreach inst_name [dict keys $names] {
       set inst [$block findInst $inst_name]
       if { $inst == "NULL" } {
         continue
       }
       set net ""
-      if { [shed_hold_fits $inst_name $margin $corners] } {
+      set fits [shed_hold_fits $inst_name $margin $corners]
+      if { $fits == 1 } {
         set net [shed_hold_remove $block $inst]
+        if { $net == "" } {
+          set fits refused
+        }
       }
       if { $net == "" } {
+        dict incr reasons $fits
         incr kept
         continue
       }
@@ -117,6 +129,9 @@ proc shed_hold_cells { block } {
     }
     utl::info FLW 757 [format "hold cells, round %d: %d on paths within %s ps of setup at %s, %d taken out" \
       $round [dict size $names] $::env(ECO_SETUP_MARGIN) $slow $shed]
+    # why the others stay: no hold path found through them, short of hold at a corner, or refused by
+    # remove_buffers
+    utl::info FLW 763 "hold cells kept, round $round: [expr {[dict size $reasons] ? $reasons : {none}}]"
     if { $shed == 0 } {
       break
     }
@@ -135,7 +150,7 @@ proc shed_hold_cells { block } {
       lassign $cell cell_area inst_name
       set inst [$block findInst $inst_name]
       set net ""
-      if { [shed_hold_fits $inst_name $margin $corners] } {
+      if { [shed_hold_fits $inst_name $margin $corners] == 1 } {
         set net [shed_hold_remove $block $inst]
       }
       if { $net == "" } {

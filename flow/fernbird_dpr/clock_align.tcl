@@ -157,6 +157,13 @@ proc clock_align { block } {
 # beside it, one for each whole step (17 ps at first, then as measured). The tap's own net and
 # everything below it keep their routed wires; the new nets are a few um long. Late taps are left:
 # the chains move the mean toward them. Returns the nets whose pins changed.
+#
+# With ECO_TAP_FIXED_TARGET = 1 the taps are balanced to the register mean of the first round, which
+# the chains then no longer move, and a tap more than 10 ps behind it loses BUFx4f of an earlier
+# round's chain (clkbuf_tap_balance*) in front of its buffer, one for each whole step. In the second
+# ECO round of t22 on t18's routed top, the north strip's taps, each behind one or two chain buffers
+# of t18, read 753.9 to 780.1 ps against a mean of 753.1, and chasing the mean padded the ten other
+# taps up to 758.3 to 780.1 ps against a mean of 769.4, 66.8 ps behind the lanes' registers.
 proc tap_register_means { block } {
   set taps [dict create]
   set all {}
@@ -199,24 +206,84 @@ proc tap_register_means { block } {
   return [list [expr {[::tcl::mathop::+ {*}$all] / max(1, [llength $all])}] $means]
 }
 
+# the chain buffer (clkbuf_tap_balance*) that drives the input of the tap net's driver, or ""
+proc tap_chain_head { block tap_name } {
+  set driver ""
+  foreach iterm [[$block findNet $tap_name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || [$driver findITerm A] == "NULL" } {
+    return ""
+  }
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match clkbuf_tap_balance* [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A chain buffer comes out by the resizer, which merges the two nets and keeps the parasitics' state
+# (taken out by odb alone, the estimator stopped at EST-0104): hold_shed.tcl's shed_hold_remove,
+# which returns the net left, or "".
+source $::env(FLOW_COMMON)/hold_shed.tcl
+
 proc balance_taps { block } {
   set nets {}
   set step 17.0
   set added 0
+  set removed 0
   set chains [dict create]
+  set fixed [env_var_equals ECO_TAP_FIXED_TARGET 1]
+  set target ""
+  # a tap is only trimmed or only padded, so that a trim that overshoots is not padded back
+  set trimmed [dict create]
   for { set round 0 } { $round < 4 } { incr round } {
     lassign [tap_register_means $block] mean means
+    if { $fixed } {
+      if { $target == "" } {
+        set target $mean
+      }
+      set mean $target
+    }
     set text {}
     dict for {name value} $means {
       lappend text [format "%s %.1f" [regsub {^clknet_} $name {}] $value]
     }
     utl::info FLW 735 [format "tap balance, round %d: register mean %.1f ps, taps %s" $round $mean [join $text ", "]]
     set inserted 0
+    set taken 0
     set round_counts [dict create]
     set before $means
+    if { $fixed } {
+      dict for {name value} $means {
+        set count [expr {int(round(($value - $mean) / $step))}]
+        if { [dict exists $chains $name] } {
+          continue
+        }
+        for { set i 0 } { $value - $mean > 10.0 && $i < $count } { incr i } {
+          set head [tap_chain_head $block $name]
+          if { $head == "" } {
+            break
+          }
+          set net [shed_hold_remove $block $head]
+          if { $net == "" } {
+            utl::warn FLW 764 "tap balance: [$head getName] in front of $name could not be taken out"
+            break
+          }
+          lappend nets $net
+          dict set trimmed $name 1
+          incr removed
+          incr taken
+          dict incr round_counts $name -1
+        }
+      }
+    }
     dict for {name value} $means {
       set count [expr {int(round(($mean - $value) / $step))}]
-      if { $mean - $value <= 10.0 || $count < 1 } {
+      if { $mean - $value <= 10.0 || $count < 1 || [dict exists $trimmed $name] } {
         continue
       }
       set tap_net [$block findNet $name]
@@ -249,19 +316,24 @@ proc balance_taps { block } {
         dict incr round_counts $name
       }
     }
-    if { $inserted == 0 } {
+    if { $inserted == 0 && $taken == 0 } {
       break
     }
     incr added $inserted
-    # the step as measured on the taps that got buffers this round
+    # the step as measured on the taps whose chains changed this round
     lassign [tap_register_means $block] new_mean new_means
     set sum 0.0
     set buffers 0
     dict for {name count} $round_counts {
-      set sum [expr {$sum + [dict get $new_means $name] - [dict get $before $name]}]
-      incr buffers $count
+      if { $count == 0 } {
+        continue
+      }
+      set sum [expr {$sum + abs([dict get $new_means $name] - [dict get $before $name])}]
+      incr buffers [expr {abs($count)}]
     }
-    set step [expr {max(8.0, $sum / $buffers)}]
+    if { $buffers > 0 } {
+      set step [expr {max(8.0, $sum / $buffers)}]
+    }
   }
   lassign [tap_register_means $block] mean means
   set low 1e9
@@ -270,8 +342,8 @@ proc balance_taps { block } {
     set low [expr {min($low, $value)}]
     set high [expr {max($high, $value)}]
   }
-  utl::info FLW 736 [format "tap balance: %d BUFx4f on %d taps, tap means now %.1f to %.1f ps against a register mean of %.1f ps" \
-    $added [dict size $chains] $low $high $mean]
+  utl::info FLW 736 [format "tap balance: %d BUFx4f on %d taps, %d taken out, tap means now %.1f to %.1f ps against a register mean of %.1f ps%s" \
+    $added [dict size $chains] $removed $low $high $mean [expr {$fixed ? [format " (target %.1f ps)" $target] : ""}]]
   return $nets
 }
 
