@@ -36,6 +36,24 @@ if { $stage == "3_place" } {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# The view's delay and constraint tables follow the output load only, so they hold for inputs driven
+# about as the SDC drives them (a BUFx4), and the view gives its inputs no slew limit. On t18's routed top,
+# 296 lane inputs had over 320 ps of slew (up to 986 ps), which neither the top's repair nor sign-off
+# saw, and flat timing's worst path met a lane input at 623 ps. With VIEW_INPUT_SLEW (ps; unset for
+# none) every input pin of the view gets that max_transition, which the parent's repair and sign-off
+# then keep; at 80 ps the top's global route of t24 had 65 lane inputs over 80 ps and 2 over 320 ps,
+# against 1,191 and 293 in r17's (run record R19).
+if { [env_var_exists_and_non_empty VIEW_INPUT_SLEW] } {
+  set file [open $views/${design}_$corner.lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^(\s*)direction : input;$} $text \
+    "&\n\\1max_transition : $::env(VIEW_INPUT_SLEW);" text]
+  set file [open $views/${design}_$corner.lib w]
+  puts -nonewline $file $text
+  close $file
+  utl::info FLW 765 "view $corner: max_transition $::env(VIEW_INPUT_SLEW) ps on $count input pins"
+}
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # The registers' mean clock latency from each clock pin at this corner, in ps, which the top's

@@ -69,3 +69,8 @@ export DETAILED_ROUTE_END_ITERATION = 1
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeram_.*
 export POST_FINAL_REPORT_TCL = $(FLOW_COMMON)/final_timing.tcl
+
+# views (views.tcl): VIEW_INPUT_SLEW would give every input of the lane's views a max_transition. It is
+# left unset until a routed top has been signed off with it: at 80 ps, the top's global route of t24
+# kept the lanes' inputs in range (65 over 80 ps against r17's 1,191), and what its ECO and sign-off make
+# of the limit is not yet known (run record R19).
