@@ -598,8 +598,12 @@ view takes the slow clock-to-output.
 
 The timing models are written from the routed SDC less the driving cell of the ``clk`` port, which
 ``write_timing_model`` would otherwise count into every arc. Only ``clk`` loses its driving cell, so the arcs of
-``mgmt_clk`` and ``tck`` still count the ``BUFx4_ASAP7_75t_R`` that the constraints put on those pins. The
-models and the handed-off SDC cover the functional mode only. The test modes are timed on the netlist and SPEF
+``mgmt_clk`` and ``tck`` still count the ``BUFx4_ASAP7_75t_R`` that the constraints put on those pins. A model's
+delay and constraint tables follow the output load only, not the input slew, and they carry no slew limit on
+the inputs, so they hold for inputs driven about as a ``BUFx4_ASAP7_75t_R`` drives them: keep each input's
+slew near that, whatever the view lets through. At the top of r17 the lanes' inputs were not held so (293 of
+them over 320 ps at global route, up to 994 ps), which the top's own timing on the lane's model did not see
+and flat timing did (run record R19). The models and the handed-off SDC cover the functional mode only. The test modes are timed on the netlist and SPEF
 with the mode files of both levels, as sign-off and flat timing do. ``make lane-abstract`` writes only the
 placed lane's abstract and models, without a clock tree, so its latency reads 0, and it serves only the early
 top netlist of CI.

@@ -425,3 +425,48 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - ECO 117 min (6 threads, beside t18's sign-off and t20), final report, GDS and views 13, sign-off ended
        at 9 min for the session's end
+   * - r19
+     - lane and top, ``make signoff`` from an empty build folder
+     - 5ff7f6c
+     - lane's detailed routing, ended by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47 min; every stage ran 1.3 to 2.1 times as long as r17's (clock tree 11 min against 5.5, global route 11.4
+       against 8.1), so the build could not end within the session
+   * - t22
+     - top, a second ECO round on t18's routed top, routing only the changed nets beside the kept wires
+     - c004ee9 (ECO_ROUTE_ALL=0, margins 10%)
+     - the ECO's routing, stopped at ``DRT-0206`` in its fourth pass
+     - -57.4 on the routed input (as sign-off); -47.3 repaired, before routing
+     - -10,248 on the routed input
+     - -3.2 SS, -13.3 FF on the routed input; -56.6 SS repaired
+     - \-
+     - 12,020, 1,287, 1,166, 2 markers, then ``DRT-0206``
+     - \-
+     - 2 h 21 min (6 threads, 18.9 GB)
+   * - t23
+     - top, the ECO of b2ef0e6 on r17's routed top with repair margins of 30%
+     - b2ef0e6
+     - the ECO's repair; ended by hand before its routing (memory beside t22)
+     - -44.2 (the ECO, before routing)
+     - -9,165 (the ECO)
+     - -46.9 SS, -43.2 FF (the ECO)
+     - \-
+     - \-
+     - \-
+     - 7 min to the routing (8 threads)
+   * - t24
+     - top from r17's floorplan to global route, with an 80 ps slew limit on the lanes' inputs in their views
+     - 01a3a63 (VIEW_INPUT_SLEW's edit, in a run-time copy)
+     - global route
+     - -128.8 (probe, global-route estimate; r17 -85.5)
+     - -42,949 (r17 -46,130)
+     - -18.0 SS, -28.4 FF (r17 -30.4, -21.0)
+     - 0
+     - \-
+     - \-
+     - placement 14 min, clock tree 13, global route 10 (8 threads)
