@@ -104,13 +104,43 @@ comes from its own routing, which lays the nets again (probe 1) and moves the cl
 t23: repair margins of 30%
 --------------------------
 
-t23 ran the ECO of b2ef0e6 on r17's routed top with ``ECO_SLEW_MARGIN = 30`` and ``ECO_CAP_MARGIN = 30``. It
-was ended by hand before its routing: beside t22's routing, the two routing sessions would have needed about
-40 GB of the machine's 47, and there was no time left in the session to route it after t22. Before routing it
-read as t18 did (setup -44.2 ps, hold -46.9 ps at SS and -43.2 ps at FF): the margins changed what
-repair_design built (2,030 cells new, resized or moved against t18's 1,685; the buffer chains for nets still
-over the limit fell from 154 on 42 nets to 17 on 2), not the timing that the ECO read. Whether they close the
-slew misses that sign-off finds needs the routed result.
+t23 ran the ECO of b2ef0e6 on r17's routed top with ``ECO_SLEW_MARGIN = 30`` and ``ECO_CAP_MARGIN = 30``. Its
+first start was ended by hand in its routing, beside t22's (the two routing sessions would have needed about
+40 GB of the machine's 47); the second was held before its routing until t22 stopped, and its routing
+session then ran alone (12 threads) on the repaired database, followed by the flow's final report. GDS,
+views and sign-off were not run, for the session's end. Before routing it read as t18 did (setup -44.2 ps,
+hold -46.9 ps at SS and -43.2 ps at FF): the margins changed what repair_design built (2,030 cells new,
+resized or moved against t18's 1,685; the buffer chains for nets still over the limit fell from 154 on 42
+nets to 17 on 2), not the timing that the ECO read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - t18
+     - t23
+   * - routing (markers after each pass)
+     - 12,129, 2,473, 2,051, 26, 2, 2, 0
+     - 12,263, 2,446, 2,009, 11, 0 (1 h 8 min, 12 threads, alone)
+   * - kept clock nets that the router changed
+     - 543 of 1,259
+     - 528 of 1,238
+   * - the flow's final report: setup at SS, TNS
+     - -57.9 ps, -10.47 ns
+     - -93.4 ps, -10.63 ns
+   * - the flow's final report: hold at SS / FF
+     - -2.9 / -13.0 ps
+     - -0.2 / -14.0 ps
+   * - pins over the slew limit at SS (probe: the flow's SDC on the final SPEF)
+     - 50
+     - 20
+   * - worst setup paths (same probe)
+     - ``u_ingress1.lane_oh_data[87]`` -79.6 ps
+     - ``u_tmpl.u_bank3.u_ram/addr_in[0]`` -93.4 ps, then ``u_ingress1.lane_oh_data[122]`` -81.9 ps
+
+The margins cut the slew misses to two fifths, as probe 1 expected, with TNS and hold about as before. The
+worst path moved to a template bank's address, the class that t21's late north taps opened, which the
+router's changes to the kept clock nets decide from run to run.
 
 t24: a slew limit on the lanes' inputs, to global route
 -------------------------------------------------------
@@ -161,7 +191,7 @@ What follows
 - The ECO's figures part from sign-off's in its own routing, not in its reading: the second round read the
   routed input exactly as sign-off did. Either the routing keeps most nets (the second round's routing
   beside kept wires stopped at ``DRT-0206`` here), or the repair leaves room for the change (``ECO_SLEW_MARGIN``
-  and ``ECO_CAP_MARGIN``, t23, not yet routed).
+  and ``ECO_CAP_MARGIN``: t23 had 20 slew pins against t18's 50).
 - The tap balance can only add delay, and on routed wires it padded the top's registers 66.8 ps behind the
   lanes'; ``ECO_TAP_FIXED_TARGET`` (c004ee9, off) holds the first round's mean and trims earlier chains from
   late taps.
