@@ -138,6 +138,11 @@ nets to 17 on 2), not the timing that the ECO read.
      - ``u_ingress1.lane_oh_data[87]`` -79.6 ps
      - ``u_tmpl.u_bank3.u_ram/addr_in[0]`` -93.4 ps, then ``u_ingress1.lane_oh_data[122]`` -81.9 ps
 
+.. image:: images/fernbird_dpr_routed_t23.png
+   :width: 600
+
+t23's routed top (power nets hidden).
+
 The margins cut the slew misses to two fifths, as probe 1 expected, with TNS and hold about as before. The
 worst path moved to a template bank's address, the class that t21's late north taps opened, which the
 router's changes to the kept clock nets decide from run to run.
