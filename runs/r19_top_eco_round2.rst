@@ -147,6 +147,43 @@ The margins cut the slew misses to two fifths, as probe 1 expected, with TNS and
 worst path moved to a template bank's address, the class that t21's late north taps opened, which the
 router's changes to the kept clock nets decide from run to run.
 
+In a later session t23's final database was signed off in part: ``signoff run signoff/fernbird_dpr.toml -j 2
+--only slack,clocks,electrical`` with r17's lane (31 min, beside the lane stages of a clean build), against
+t18's full sign-off::
+
+  SIGNOFF PARTIAL fernbird_dpr
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - t18
+     - t23
+   * - setup, SS, func
+     - -57.4 ps, 522 endpoints, 10.22 ns in all
+     - -93.4 ps, 517 endpoints, 10.68 ns in all (``u_ingress3.fetch_index[0]`` into
+       ``u_tmpl.u_bank3.u_ram/addr_in[0]``)
+   * - hold, SS / TT / FF, func
+     - -3.5 / -11.9 / -13.7 ps
+     - -0.2 / -3.8 / -14.0 ps (FF: ``u_regport.access_wdata[47]`` into template bank 0, 90 endpoints)
+   * - output setup, shift, SS
+     - -278.9 ps (``scan_out[4]``)
+     - -142.9 ps (``scan_out[5]``, 7 outputs)
+   * - hold, shift, FF
+     - -30.7 ps
+     - -31.6 ps (``scan_in[3]`` into ``u_tmpl``)
+   * - pins over the slew limit, SS / TT / FF
+     - 50 / 16 / 9
+     - 20 / 12 / 9 (worst ``_25009_/A``, 0.487 ns at SS)
+   * - port registers from the mean, SS
+     - 55.9 ps, 3 registers
+     - 53.2 ps, 149 registers (``u_egress3.lane_pb_credit``, which the ECO moved a stage up for hold, at 643.5
+       ps against a mean of 696.7)
+
+Sign-off agrees with the flow's final report to the tenth of a picosecond on setup and hold at SS. The
+margins halve the shift output's miss and cut the slew pins to two fifths, and cost 36 ps of setup on the
+template bank's address; 149 port registers lie over 41.65 ps from the mean at SS against t18's 3.
+
 t24: a slew limit on the lanes' inputs, to global route
 -------------------------------------------------------
 

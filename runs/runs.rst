@@ -451,15 +451,15 @@ columns stay empty until the clock tree and routing are run.
    * - t23
      - top, the ECO of b2ef0e6 on r17's routed top with repair margins of 30%
      - b2ef0e6
-     - the flow's final report (no GDS, views or sign-off)
-     - -93.4 (the flow's final report; -44.2 in the ECO)
-     - -10,627 (the flow's final report)
-     - -0.2 SS, -14.0 FF (the flow's final report)
+     - sign-off of slack, clocks and electrical (``--only``; no GDS or views)
+     - -93.4 (sign-off and the flow's final report; -44.2 in the ECO); shift output -142.9
+     - -10,680 (sign-off)
+     - -0.2 SS, -3.8 TT, -14.0 FF (sign-off)
      - 0
      - 0 router markers
      - \-
      - ECO repair 7 min (8 threads), held while t22 routed; routing 1 h 8 min (12 threads), final report 6 min;
-       20 slew pins at SS against t18's 50 (probe)
+       sign-off 31 min (2 threads); 20 slew pins at SS against t18's 50, 149 port registers over at SS
    * - t24
      - top from r17's floorplan to global route, with an 80 ps slew limit on the lanes' inputs in their views
      - 01a3a63 (VIEW_INPUT_SLEW's edit, in a run-time copy)
