@@ -55,7 +55,7 @@ The lane's views were complete at 06:05, 2 h 8 min after the start (r17: 2 h 7 m
 
 The lane's routed layout of r20, drawn by the same script, is byte for byte r17's picture above.
 
-``signoff run signoff/dpr_lane.toml -j 4 --record`` (beside the top's placement, tree and routing)::
+``signoff run signoff/dpr_lane.toml -j 4 --record`` (44 min, beside the top's placement, tree and routing)::
 
   SIGNOFF PASS dpr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -71,3 +71,103 @@ top's build, 1 h 21 min)::
   SIGNOFF PASS dpr_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Its lock check, too, had no locked copy beside the clone; the ``--only lock`` run above stands for it.
+
+Top
+---
+
+The top's build began at 06:05 on the lane's views, beside the lane's two sign-off runs, and its views were
+complete at 08:41 (2 h 35 min; r17: 1 h 49 min). Through detailed routing it is r17's top: the same markers
+after both routing passes, and the ECO read the routed top as r17's ECO had (setup -55.3 ps, hold -25.7 ps at
+SS and -31.8 ps at FF). From there the ECO is the one of runs/r18_top_eco.rst, and its lines read as t23's
+before repair margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (r17)
+     - result
+   * - synthesis, floorplan
+     - 2 min 2 s (2 min 4 s)
+     -
+   * - placement
+     - 14 min 29 s (10 min 22 s)
+     -
+   * - clock tree and repair
+     - 6 min 10 s (4 min 30 s)
+     -
+   * - global route
+     - 5 min 26 s (5 min 4 s)
+     - no overflow, 594,210 um
+   * - detailed route, two passes
+     - 40 min 43 s (31 min 3 s; 12 threads, 20.2 GB peak, beside the lane's sign-off runs)
+     - 9,474 and 1,141 markers
+   * - routed-database ECO
+     - 1 h 16 min 41 s (46 min 2 s; 12 threads, 22.1 GB peak)
+     - repaired, before its routing, at SS: setup -44.2 ps (TNS -9.17 ns), hold -46.9 ps; at FF hold -43.2
+       ps; 1,696 cells new, resized or moved, 3,277 nets routed again; 546 of the 1,259 kept clock nets
+       changed by the router; 12,038, 2,466, 1,995, 12, 4, 4 and 0 markers
+   * - final report, GDS, views
+     - 9 min (10 min)
+     - flow's report: setup -68.6 ps at SS (TNS -11.61 ns), hold -3.9 ps at SS and -12.3 ps at FF; clock
+       latency at ``clk`` 687.6 / 523.4 / 429.7 ps at SS / TT / FF
+
+The ECO's own lines::
+
+  [INFO FLW-0736] tap balance: 29 BUFx4f on 15 taps, 0 taken out, tap means now 723.6 to 752.0 ps against a register mean of 735.0 ps
+  [INFO FLW-0738] lanes against the top, round 0: top registers 735.0 ps, lane registers 684.5 ps
+  [INFO FLW-0732] mgmt_clk alignment: 2 BUFx4f added, registers now at 728.4 ps, core registers of the register port at 729.7 ps
+  [INFO FLW-0745] chain buffers: 154 on 42 nets over the slew limit
+  [INFO FLW-0758] hold cells: 22 taken out
+  [INFO FLW-0755] hold skew: u_egress3.lane_pb_credit$_SDFF_PP0_ one stage up, 18.0 ps earlier at SS, hold -55.2 ps, setup 94.0 ps
+  [INFO FLW-0741] repaired, unextracted new wires: WC setup WNS -44.2 ps TNS -9169.0 ps, hold WNS -46.9 ps TNS -168.3 ps
+  [INFO FLW-0741] repaired, unextracted new wires: BC setup WNS 155.2 ps TNS 0.0 ps, hold WNS -43.2 ps TNS -147.9 ps
+  [INFO FLW-0760] ECO routing: 546 of 1259 kept clock nets' wires changed by the router
+
+.. image:: images/fernbird_dpr_routed_r20.png
+   :width: 600
+
+The routed top of r20 (power nets hidden).
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/fernbird_dpr.toml -j 6 --record`` on the top (beside the simulations), read from its
+log as each check ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r17
+     - t18
+     - r20
+   * - setup, SS, func
+     - -122.0 ps, 417 endpoints, 15.24 ns in all
+     - -57.4 ps, 522 endpoints, 10.22 ns in all
+     - -68.6 ps, 498 endpoints, 9.27 ns in all (``u_tmpl.tp_data[365]`` into ``u_lane2/tp_data[109]``)
+   * - hold, SS / TT / FF, func
+     - -20.0 / -12.8 / -16.8 ps
+     - -3.5 / -11.9 / -13.7 ps
+     - -2.4 / -9.9 / -13.3 ps (``pb_credit[0]`` into ``u_egress0.lane_pb_credit``; 50 endpoints at FF)
+   * - output setup, shift, SS
+     - -230.7 ps
+     - -278.9 ps
+     - -178.4 ps (``scan_out[7]``, 7 outputs)
+   * - hold, shift, FF
+     - -28.8 ps
+     - -30.7 ps
+     - -32.4 ps (``scan_in[3]`` into ``u_tmpl.tp_data[124]``, 57 endpoints)
+   * - pins over the slew limit, SS / TT / FF
+     - 80 / 38 / 40
+     - 50 / 16 / 9
+     - 122 / 80 / 77 (worst ``_28827_/A``, 0.583 ns at SS)
+   * - port registers from the mean
+     - 53.1 ps (SS, 11 registers), 51.3 ps (FF)
+     - 55.9 ps (SS, 3 registers), 45.6 ps (FF)
+     - 54.4 ps (SS, 3 registers; ``u_egress3.lane_pb_credit``, which the ECO moved a stage up for hold), 45.5
+       ps (TT), 41.7 ps (FF, 1 register)
+
+Of the two clean builds, r20 reads the better setup, hold at SS and shift output. Its setup is 11 ps short of
+t18's, whose ECO lacked the scan-output pass. The slew misses rose to 122 at SS: more than r17's 80, and
+more than twice t18's 50. Their cause was not read in this session.

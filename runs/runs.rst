@@ -471,3 +471,31 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - \-
      - placement 14 min, clock tree 13, global route 10 (8 threads)
+   * - r20
+     - lane, ``make signoff`` from an empty build folder
+     - 5373c0f
+     - GDS, views, sign-off
+     - +8.1 (sign-off; -18.3 routed, -6.7 in the flow's final report)
+     - 0
+     - +1.8 SS, +4.2 FF (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 7,765.6
+     - the same layout as r17's, netlist equal line for line; synthesis 2 min, floorplan 1, placement 7, clock
+       tree 6, global route 6.5, detailed route 33 (two passes, 12 threads), ECO 64 (12 threads), final report,
+       GDS and views 8; 2 h 8 min to the views; sign-off 44 min (-j 4); SIGNOFF PASS (dpr_lane), and SIGNOFF
+       PASS with ``--release`` (1 h 21 min, -j 2)
+   * - r20
+     - top, ``make signoff`` on the lane's views of r20
+     - 5373c0f
+     - GDS, views, sign-off
+     - -68.6 (sign-off and the flow's final report; -55.3 routed, -44.2 in the ECO)
+     - -9,269 (sign-off)
+     - -2.4 SS, -9.9 TT, -13.3 FF (sign-off)
+     - 0
+     - 0 router markers
+     - \-
+     - synthesis and floorplan 2 min, placement 14.5, clock tree 6, global route 5.5, detailed route 41 (two
+       passes, 12 threads, beside the lane's sign-off runs), ECO 77 (12 threads), final report, GDS and views
+       9; 2 h 35 min to the views, 4 h 43 min after the build's start; sign-off (-j 6): slack, clocks and
+       electrical open; 122 slew pins at SS
