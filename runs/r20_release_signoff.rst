@@ -132,8 +132,14 @@ The routed top of r20 (power nets hidden).
 Sign-off and checks
 -------------------
 
-``signoff run signoff/fernbird_dpr.toml -j 6 --record`` on the top (beside the simulations), read from its
-log as each check ended:
+``signoff run signoff/fernbird_dpr.toml -j 6 --record`` on the top (59 min, beside the simulations)::
+
+  SIGNOFF OPEN fernbird_dpr (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It also read 169.3 mW at SS under the workload (r17: 169.8), a drop of 1.124% on VDD and 1.215% on VSS, 28,687
+cells on 3,992.9 um2 (r17: 29,049 on 4,025.3), no DRC marker, and mutants, coverage and the bench as r17's. Its
+``--record`` wrote r20's figures into the clone's runs/signoff.csv; the committed one keeps r17's, the last build
+whose checks all ended, until r20's tail has run.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +177,26 @@ log as each check ended:
 Of the two clean builds, r20 reads the better setup, hold at SS and shift output. Its setup is 11 ps short of
 t18's, whose ECO lacked the scan-output pass. The slew misses rose to 122 at SS: more than r17's 80, and
 more than twice t18's 50. Their cause was not read in this session.
+
+The project's own checks and the simulations that ended before the session had to land:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r20
+   * - chain check, final databases
+     - pass: 8 lane chains of 1,076; chip chains of 4,834 (two) and 4,833 (six), every scan flop on one chain
+   * - four-state check after reset
+     - pass: 240 samples, no control output unknown
+
+Not ended
+---------
+
+The shift simulation, the memory-test simulation (its model built by then), flat timing, the skew across the
+hierarchy, the layout checks (hold buffers, SLVT, aspect, utilization, channels) and the summed drop were still
+running 5 h 47 min after the start, when the session had to land, and were ended there; r20 has no figures for
+them. At r17's pace the whole build now takes about 6 h 10 min: the top's ECO routes for 1 h 17 min against
+r17's 46 min, and the memory-test simulation needs 1 h 21 min after the top's views. The build folder is kept
+outside the repository, so its tail (``make signoff-tests``, ``make mbist-sim``, ``make signoff-top-checks``
+in r20's clone) can run on it without building again.

@@ -497,5 +497,5 @@ columns stay empty until the clock tree and routing are run.
      - \-
      - synthesis and floorplan 2 min, placement 14.5, clock tree 6, global route 5.5, detailed route 41 (two
        passes, 12 threads, beside the lane's sign-off runs), ECO 77 (12 threads), final report, GDS and views
-       9; 2 h 35 min to the views, 4 h 43 min after the build's start; sign-off (-j 6): slack, clocks and
-       electrical open; 122 slew pins at SS
+       9; 2 h 35 min to the views, 4 h 43 min after the build's start; sign-off 59 min (-j 6), SIGNOFF OPEN
+       (fernbird_dpr); 122 slew pins at SS; the checks and simulations after it had not ended at the stop
