@@ -195,7 +195,7 @@ Not ended
 
 The shift simulation, the memory-test simulation (its model built by then), flat timing, the skew across the
 hierarchy, the layout checks (hold buffers, SLVT, aspect, utilization, channels) and the summed drop were still
-running 5 h 47 min after the start, when the session had to land, and were ended there; r20 has no figures for
+running 5 h 52 min after the start, when the session had to land, and were ended there; r20 has no figures for
 them. At r17's pace the whole build now takes about 6 h 10 min: the top's ECO routes for 1 h 17 min against
 r17's 46 min, and the memory-test simulation needs 1 h 21 min after the top's views. The build folder is kept
 outside the repository, so its tail (``make signoff-tests``, ``make mbist-sim``, ``make signoff-top-checks``
