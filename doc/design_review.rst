@@ -75,15 +75,14 @@ First review
        latency table had one.
      - serious
      - The walker issues its first read straight from ``hv_meta`` at the lane's pin, and the latency table
-       includes the walk. The budget is 11 cycles at N of 13 to 16 and 12 at N of 10 to 12, and the limit
-       holds at every N from 10 to 16. The crossbar has a source window register and one multiplexer stage.
+       includes the walk. A full vector takes 12 cycles at N of 13 to 16 and 13 at N of 10 to 12, so the limit
+       holds at every N from 10 to 16 for a chain of up to five descriptors. The crossbar has a source window
+       register and one multiplexer stage.
      - ``test=latency`` with four-descriptor chains at N = 10 and 16 (``bench_latency_cycles`` at most 13),
        and the lane's placed timing of the path from the ``hv_meta`` pins to the descriptor memory
-     - ``test=latency`` passes at N = 10 in r09 and r10, with 13 cycles in r10. That is the limit, and one
-       cycle over the budget in the fix, which the template register of a3879af raised to 13 (Fernbird-DPR
-       specification, section Pipeline and latency). At N = 16 it was run once in r14 on a copy of the RTL
-       whose package sets ``CONTAINERS`` to 16 (Verilator), and passed with 12 cycles for every
-       four-descriptor chain. In the placed lane of r14 the path from the ``hv_meta`` pins to the descriptor
+     - ``test=latency`` passes at N = 10 with 13 cycles, the limit, in the sign-off of r17 at both levels.
+       At N = 16 it was run in r14 on a copy of the RTL whose package sets ``CONTAINERS`` to 16 (Verilator),
+       and passed with 12 cycles for every four-descriptor chain. In the placed lane of r14 the path from the ``hv_meta`` pins to the descriptor
        memory had +266.6 ps of setup slack at SS (``hv_meta[9]`` to ``addr_in[0]``, with the derates of the
        placed timing), where the lane's worst placed slack was -12.6 ps.
    * - R6

@@ -516,7 +516,7 @@ FF on the routed top of r10 with the lane of r08.
      - 40
      - 60.8
      - 20.8
-     - a template bank's read port (about 200 ps at FF)
+     - the clock-gated template register after the template store's rotation multiplexer
    * - ``tp_valid``
      - 10
      - 90.7

@@ -14,7 +14,8 @@ Per-lane signals are packed vectors, lane l in the l-th slice (``hv_data[128*l +
 Byte m of a 128-bit beat is bits ``[8*m+7 : 8*m]``. A half-word at bytes 2i and 2i+1 has byte 2i as its
 high-order byte, as on the wire. ``CONTAINERS`` (N) is the number of field containers of a lane, set in
 ``dpr_pkg`` from the first synthesis within 10 to 16. Every transfer on a valid/ready pair happens at a
-rising edge of ``clk`` where both are high.
+rising edge of ``clk`` where both are high. A beat that is offered but not yet taken may be withdrawn or
+changed.
 
 Block ports
 -----------
@@ -176,7 +177,7 @@ Management, test access and scan
      - 1
      - out
      - tck
-     - data out, changes on the falling edge of ``tck``
+     - data out, changes on the falling edge of ``tck``; ``trst_n`` sets it to 0 at once
    * - ``scan_en``
      - 1
      - in
@@ -362,8 +363,9 @@ Credits
 
 Each lane starts from 16 credits, one credit being one beat of packet-buffer space. A beat is sent only while
 the lane holds a credit, and each ``pb_credit`` pulse returns one. A lane never holds more than 16 credits,
-so a surplus pulse is dropped. A credit return and a send in the same cycle leave the count unchanged. The
-packet buffer must be reset with the block's core reset (or with the lane reset), so that no credit for a beat
+so a surplus pulse is dropped. A credit return and a send in the same cycle leave the count unchanged. To keep
+one beat a cycle, the credit of a beat taken at edge k must be at ``pb_credit`` by edge k + 10. Up to edge
+k + 16, each edge later costs one cycle in six headers of 64 bytes. The packet buffer must be reset with the block's core reset (or with the lane reset), so that no credit for a beat
 sent before a reset is returned after it.
 
 Register port
@@ -396,15 +398,17 @@ time.
    * - 0x2001
      - LANE_RESET
      - read, write
-     - bit l holds lane l in reset; resets to 0
+     - bit l holds lane l in reset; bits 31:4 read as zero; resets to 0
    * - 0x2008 + l
      - HEADERS
      - read, write
-     - headers sent by lane l, 32 bits, wrapping; a write clears it
+     - headers sent by lane l, counted as the first beat leaves the lane, so a header that a lane reset cuts
+       may count; 32 bits, wrapping; a write clears it
    * - 0x200C + l
      - ERRORS
      - read, write
-     - headers of lane l sent with sideband bit 7, 32 bits, saturating; a write clears it
+     - headers of lane l sent with sideband bit 7, counted as the last beat leaves the lane; 32 bits,
+       saturating; a write clears it
    * - any other
      - \-
      - read, write
@@ -414,14 +418,16 @@ Memory accesses are served in a reserved core cycle. The block grants one when t
 counter is zero and a memory access is waiting, so at most once in 256 cycles. In that cycle every lane's
 descriptor walker and the template bank rotation pause. A read takes one reserved cycle. A write is a
 read-modify-write of the 128-bit template word or 64-bit descriptor word and takes two. A template or
-descriptor access therefore completes within 512 core cycles plus the crossings, about 450 ns. Register
-accesses to 0x2000 and above need no reserved cycle and complete in the crossing time, about 6 management
-cycles.
+descriptor access therefore completes within 512 core cycles plus the crossings, about 450 ns. Accesses
+outside the two memories (0x1800 and above) need no reserved cycle and complete in the crossing time, about 5
+management cycles.
 
 Test access port
 ----------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
+The test access port follows the IEEE 1149.1 controller, instruction register, BYPASS and IDCODE. It has no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided. The 4-bit instruction register
+captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +472,7 @@ Concurrent requests
    * - a credit return and a send in one cycle
      - the count is unchanged
    * - a register access in the reserved cycle
-     - only memory accesses use the reserved cycle; a register at 0x2000 or above is served at once
+     - only memory accesses use the reserved cycle; an access at 0x1800 or above is served at once
    * - a write to HEADERS or ERRORS while the count rises
      - the write wins and the count is zero afterwards
    * - the memory test while traffic runs
@@ -485,10 +491,14 @@ Resets
      - outcome
    * - ``rst_n``
      - 24 core and 4 management cycles, 20 ns
-     - every core register, all lanes, the core half of the register port
-     - packets in flight are lost; ``hv_ready``, ``oh_ready`` and ``pb_valid`` fall when ``rst_n`` falls; an
-       access in flight on the register port ends with ``reg_ack`` and read data zero, and its write may or may
-       not have taken effect
+     - every core register, all lanes, the core half of the register port; the templates and descriptors are
+       kept
+     - packets in flight are lost; ``hv_ready``, ``oh_ready`` and ``pb_valid`` fall when ``rst_n`` falls; a
+       register access in flight, or requested within two management cycles after the fall, ends with
+       ``reg_ack``, with the value read if its acknowledge had already crossed back and with zero otherwise,
+       and its write may or may not have taken effect; a later request is held and served after the reset; a
+       memory test stops and starts again when ``rst_n`` ends while MBIST_RUN holds 1, and its fail flags are
+       then not valid
    * - ``mgmt_rst_n``
      - 4 management and 8 core cycles, 20 ns
      - the management half of the register port, then its core half
@@ -502,7 +512,8 @@ Resets
      - 8 core cycles, set and cleared by two register writes
      - lane l and its input and output staging
      - lane l's packets in flight are lost, its template copies are released and its credits return to 16;
-       ``hv_ready[l]``, ``oh_ready[l]`` and ``pb_valid[l]`` stay low while the bit is set
+       ``hv_ready[l]``, ``oh_ready[l]`` and ``pb_valid[l]`` stay low while the bit is set; HEADERS and ERRORS
+       are kept
 
 No port accepts a transfer while the logic behind it is in reset. ``hv_ready``, ``oh_ready`` and ``pb_valid``
 are gated by the asynchronously asserted core reset, and ``reg_ack`` by the management reset.

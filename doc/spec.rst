@@ -477,8 +477,12 @@ fills the sideband and sends one beat a cycle while it holds a credit.
 
 One credit is one beat of packet-buffer space. A lane starts with 16 credits after a core or lane reset and
 never holds more than 16, so a surplus ``pb_credit`` pulse is dropped. A send and a return in one cycle leave
-the count unchanged. To sustain one beat a cycle, a credit must be back at the lane's counter within 16 cycles
-of the send that used it.
+the count unchanged. The packer frees a header's slot only while the credits cover the beats that its header
+has still to send, and at full rate the next header starts in that slot with three beats to go. Three of the 16
+credits must therefore be in hand, so to sustain one beat a cycle a credit must be counted again within 13
+cycles of the send that used it. A beat takes two registers to the block's pins and a credit one on its way
+back, which gives the 10 cycles at the pins that Fernbird-DPR interface, section Credits, asks of the packet
+buffer.
 
 Top level
 ---------
@@ -527,8 +531,9 @@ full rate every bank reads in every cycle. The beats leave the rotation multiple
 the top on their way to the lanes.
 
 The fetch request of lane 3 travels about 0.5 mm from its input staging to the banks in one cycle, and its
-template beats travel back as far in the next. These are the top's longest paths, and both rest on the macros'
-typical view (estimate).
+template beats travel back as far from the template register in a cycle of their own. These are the top's
+longest paths. The request's path ends at the banks' address setup, so it rests on the macros' typical view
+(estimate).
 
 Register port and reserved cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -542,7 +547,7 @@ grants one when it is zero and a memory access is waiting. In that cycle the rot
 and the access has the banks or the descriptor memories to itself. The SRAMs have no write mask, so a 32-bit
 write is a read of the SRAM word in one reserved cycle and a write of the merged word in the next reserved
 cycle. A descriptor access is carried out inside its lane over the ``dr_`` bus, which carries 32-bit words and
-is driven one cycle ahead of the reserved cycle (see Descriptor walker). Registers at 0x2000 and above need no
+is driven one cycle ahead of the reserved cycle (see Descriptor walker). Accesses at 0x1800 and above need no
 reserved cycle. The address map, access times and the outcome of concurrent requests are given in Fernbird-DPR
 interface, sections Register port and Concurrent requests.
 
@@ -625,9 +630,11 @@ Latency
 Latency is counted from the edge at which the last vector beat is taken at the block's pins (into the top's
 input register) to the edge that launches the first header beat from the top's output register, with no credit
 stall, bank stall or reserved cycle, and the original header already stored. The limit is 13 cycles
-(``bench_latency_cycles``, measured by ``test=latency``). The table follows a chain of four descriptors, the
-longest that keeps the full rate, whose last descriptor supplies bytes of output beat 0. A vector has four
-beats at N of 13 to 16 and three at N of 10 to 12.
+(``bench_latency_cycles``, measured by ``test=latency``), and it holds for a vector of ceil(N/4) beats and a
+chain of up to five descriptors. The walk and the template fetch start at the first vector beat, so a vector
+of k beats takes 16 - k cycles, and each descriptor beyond the fifth adds a cycle. A full vector has four beats
+at N of 13 to 16, which gives 12 cycles, and three at N of 10 to 12, which gives 13. The table follows a full
+vector and a chain of four descriptors whose last descriptor supplies bytes of output beat 0.
 
 .. list-table::
    :header-rows: 1
@@ -665,8 +672,7 @@ beats at N of 13 to 16 and three at N of 10 to 12.
    * - segments of beat 0 known
      - 2
      - 3
-   * - source window of beat 0 registered, once the template's beat 0 is in the copy (rotation phase
-       at its worst)
+   * - source window of beat 0 registered, once all four template beats are in the copy
      - 4
      - 5
    * - beat 0 leaves the crossbar (beats 1 to 3 one a cycle after it)
@@ -683,11 +689,11 @@ beats at N of 13 to 16 and three at N of 10 to 12.
      - 13
 
 The template beats are registered in the top after the rotation multiplexer, because the bank's access time
-and the 0.5 mm of wire to lane 3 did not fit into one cycle (placed run r03 of the top: -291 ps from bank 3 to
-lane 3's ``tp_data`` without the register). That register puts the template on the latency path when the
-rotation delivers beat 0 last: the budget is 12 cycles at N of 13 to 16 and 13 at N of 10 to 12, against the
-limit of 13. ``test=latency`` measures 13 cycles at N = 10, exactly the limit; N = 16 was last measured at 11
-cycles, before the register.
+and the 0.5 mm of wire to lane 3 do not fit into one cycle. The crossbar starts a header only once all four
+template beats are in the lane's copy, so the template sets the latency whatever the rotation's phase.
+``test=latency`` measures 13 cycles at N = 10, exactly the limit, and a copy of the RTL with ``CONTAINERS`` at
+16 measured 12 (run r14). The figures for shorter vectors and longer chains come from the simulations of run
+record P1.
 
 Walker loop
 ^^^^^^^^^^^
@@ -1023,8 +1029,8 @@ given at 833 ps, rounded to 10 ps.
      - 510
    * - ``tp_data``
      - 74%, 620 ps
-     - bank clock to output (218 ps typical, 240 ps with the 10% derate), about 510 um of repeated wire to
-       lane 3 (255 ps) and the 4:1 bank multiplexer (estimate)
+     - the template register's clock to output and about 510 um of repeated wire to lane 3, about 330 ps,
+       which leaves about 290 ps for the template registers' clock arriving after the lane's registers
      - 190, to a flip-flop
    * - ``tp_beat``, ``tp_valid``
      - 50%, 420 ps
@@ -1143,31 +1149,31 @@ select generation, the template and original copies, the packer and the checksum
      - source window, 4N + 32 bytes
      - selects of each output byte, 4N + 17
      - vector beats
-     - latency budget
+     - latency of a full vector (cycles)
    * - 16
      - 1,024
      - 96
      - 81
      - 4
-     - 11
+     - 12
    * - 13
      - 832
      - 84
      - 69
      - 4
-     - 11
+     - 12
    * - 12
      - 768
      - 80
      - 65
      - 3
-     - 12
+     - 13
    * - 10
      - 640
      - 72
      - 57
      - 3
-     - 12
+     - 13
 
 The first synthesis (run r01) was made at the slow corner before scan insertion, and counts standard cells
 without taps or fill. The top's own logic, synthesized separately with the lane as a black box, came to about

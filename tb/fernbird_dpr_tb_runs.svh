@@ -245,7 +245,7 @@
             note($sformatf("lane %0d chain %0d: latency %0d cycles", l, k % 2, latency_last[l]));
       end
     note($sformatf("latency from %0d to %0d cycles with %0d vector beats (budget %0d)", latency_min, latency_max,
-                   VECTOR_BEATS, VECTOR_BEATS == 4 ? 11 : 12));
+                   VECTOR_BEATS, VECTOR_BEATS == 4 ? 12 : 13));
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 13)
       fail($sformatf("latency %0d cycles, above 13", latency_max));

@@ -37,7 +37,7 @@ set core [at_mean_arrival clk]
 # r10 with the lane of r08 (ps after the lane's mean): rst 267.7, hv_ 25.9, oh_ 32.1, tp_data 60.8,
 # tp_valid 90.7, tp_beat 16.9, scan_in 489.7. Their causes: the lane resets leave a pipeline of
 # registers in the strips; the streams leave the top's input staging registers beside each lane;
-# tp_data leaves a template bank's read port (about 200 ps at FF); and every scan_in follows a lockup
+# tp_data leaves the template register after the rotation multiplexer; and every scan_in follows a lockup
 # latch, which passes its bit at the falling edge, half a period after the mean. dr_, bist_ and
 # pb_credit read down to -17.2 ps there and keep 0. Flat timing across both levels at FF checks these
 # budgets on every run.
@@ -54,7 +54,7 @@ set_input_delay {*}$core -min [dict get $hold_from_top_ps stream] $stream_inputs
 set_output_delay {*}$core -max [expr {0.36 * $clk_period}] [get_ports {hv_ready oh_ready}]
 set_output_delay {*}$core -min 0 [get_ports {hv_ready oh_ready}]
 
-# template beats, straight from a template bank
+# template beats, from the template register
 set_input_delay {*}$core -max [expr {0.74 * $clk_period}] [get_ports tp_data*]
 set_input_delay {*}$core -min [dict get $hold_from_top_ps tp_data] [get_ports tp_data*]
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports {tp_beat* tp_valid}]
