@@ -82,9 +82,9 @@ First review
        and the lane's placed timing of the path from the ``hv_meta`` pins to the descriptor memory
      - ``test=latency`` passes at N = 10 with 13 cycles, the limit, in the sign-off of r17 at both levels.
        At N = 16 it was run in r14 on a copy of the RTL whose package sets ``CONTAINERS`` to 16 (Verilator),
-       and passed with 12 cycles for every four-descriptor chain. In the placed lane of r14 the path from the ``hv_meta`` pins to the descriptor
-       memory had +266.6 ps of setup slack at SS (``hv_meta[9]`` to ``addr_in[0]``, with the derates of the
-       placed timing), where the lane's worst placed slack was -12.6 ps.
+       and passed with 12 cycles for every four-descriptor chain. In the placed lane of r14 the path from the
+       ``hv_meta`` pins to the descriptor memory had +266.6 ps of setup slack at SS (``hv_meta[9]`` to
+       ``addr_in[0]``, with the derates of the placed timing), where the lane's worst placed slack was -12.6 ps.
    * - R6
      - ``pb_credit`` stops in mid-traffic. The packer holds packet P, the crossbar P+1 and the second
        container copy P+2, and the skid buffer still takes the first beat of P+3, which starts its template

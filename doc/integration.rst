@@ -343,7 +343,7 @@ its hold check cut. In shift and capture ``test_mode`` bypasses the synchronizer
 resets directly and changes them at least 10 ns before the edge that samples them. ``hv_ready``, ``oh_ready``
 and ``pb_valid`` are gated by the asynchronously asserted core reset, and ``reg_ack`` by the management reset.
 
-The two input streams of a lane are paired by order. The parser and the match-action stage that feed the block,
+The two input streams of a lane are paired by count. The parser and the match-action stage that feed the block,
 and the packet buffer that it feeds, must therefore be reset with ``rst_n`` (for a lane reset, that port's own
 stages). Both streams must restart at the first beat of a packet, and the packet buffer must drop the lane's
 partial headers. The packet buffer's reset also keeps it from returning credits for beats sent before the

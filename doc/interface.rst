@@ -224,9 +224,9 @@ were not sent read as zero, and beats after the ceil(N/4)-th are taken and dropp
 at the beat with ``oh_last`` and holds at most 64 bytes. Beats after the fourth are taken and dropped, and
 original bytes of beats that were not sent read as zero.
 
-Headers of one lane are paired by order. The k-th original header of a lane belongs to the k-th header
-vector of that lane. An original header must start before its vector's first beat is offered, and a vector
-whose original header has not fully arrived waits in the lane.
+Headers of one lane are paired by count. The k-th original header of a lane belongs to the k-th header
+vector of that lane, whichever of the two streams offers it first. A vector whose original header has not
+fully arrived waits in the lane.
 
 Descriptors
 -----------
@@ -289,7 +289,9 @@ The descriptors of a chain are laid end to end. Descriptor i covers output bytes
 The walk ends at the first descriptor with ``last``. It is cut, with a chain error, at the descriptor that
 would take L past 64 bytes, which is shortened to end at byte 64, and at the 64th descriptor when that does
 not carry ``last``. A chain that reaches exactly 64 bytes at a descriptor without ``last`` reads one more
-descriptor, which the first rule cuts to no bytes. Its reserved source or a flag on it is still a field error. A chain that loops is cut by the same rules.
+descriptor, unless that was the 64th. The extra descriptor takes no bytes, so only its reserved source or a
+flag on it counts, as a field error, and a template source there gives no window error. A chain that loops is
+cut by the same rules.
 
 Checksums
 ---------
@@ -361,12 +363,12 @@ Bits 7 to 12 are the same on every beat of a header.
 Credits
 -------
 
-Each lane starts from 16 credits, one credit being one beat of packet-buffer space. A beat is sent only while
-the lane holds a credit, and each ``pb_credit`` pulse returns one. A lane never holds more than 16 credits,
-so a surplus pulse is dropped. A credit return and a send in the same cycle leave the count unchanged. To keep
-one beat a cycle, the credit of a beat taken at edge k must be at ``pb_credit`` by edge k + 10. Up to edge
-k + 16, each edge later costs one cycle in six headers of 64 bytes. The packet buffer must be reset with the block's core reset (or with the lane reset), so that no credit for a beat
-sent before a reset is returned after it.
+Each lane starts from 16 credits, one credit being one beat of packet-buffer space. A beat is sent only while the
+lane holds a credit, and each ``pb_credit`` pulse returns one. A lane never holds more than 16 credits, so a
+surplus pulse is dropped. A credit return and a send in the same cycle leave the count unchanged. To keep one
+beat a cycle, the credit of a beat taken at edge k must be at ``pb_credit`` by edge k + 10. Up to edge k + 16,
+each edge later costs one cycle in six headers of 64 bytes. The packet buffer must be reset with the block's core
+reset (or with the lane reset), so that no credit for a beat sent before a reset is returned after it.
 
 Register port
 -------------
@@ -518,7 +520,7 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. ``hv_ready``, ``oh_ready`` and ``pb_valid``
 are gated by the asynchronously asserted core reset, and ``reg_ack`` by the management reset.
 
-Because the two input streams of a lane are paired by order, the parser and the match-action stage must be
+Because the two input streams of a lane are paired by count, the parser and the match-action stage must be
 reset with ``rst_n`` (or, for a lane reset, that port's parser and match-action stage) and resume both
 streams at the first beat of one packet, and the packet buffer must drop the lane's partial headers. A lane
 reset alone does not touch the other lanes, the register port or the templates and descriptors.

@@ -251,7 +251,7 @@ Each of the two resets of the register port is carried across to clear the other
 acknowledge handshake, and no new request is taken until both halves are idle. This keeps a reset of one
 domain alone from leaving the port hung or from acknowledging the wrong access.
 
-The two input streams of a lane are paired by order. After a core reset in traffic the upstream stages would
+The two input streams of a lane are paired by count. After a core reset in traffic the upstream stages would
 otherwise resume in mid-packet and pair each original header with the wrong vector. The parser, the
 match-action stage and the packet buffer must therefore be reset with ``rst_n`` (for a lane reset, that port's
 own stages), and both streams restart at the first beat of a packet. The packet buffer's reset also keeps it

@@ -373,13 +373,13 @@ does.
 Test access port
 ----------------
 
-The test access port (``dpr_tap``) runs on ``tck`` at 20 ns. It follows the IEEE 1149.1 controller,
-instruction register, BYPASS and IDCODE, without a boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
-not provided. The 4-bit instruction register captures 0001. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling
-edge, with 8 ns of external delay on all three. ``tdo`` is 0 outside Shift-IR and Shift-DR and has no
-high-impedance state, and ``trst_n`` sets it to 0 at once. ``trst_n`` (at least one ``tck`` cycle, 20 ns) and the Test-Logic-Reset state select
-IDCODE and clear the run bit, which stops a memory test. Instruction and data registers shift toward
-``tdo``, so bit 0 leaves first and ``tdi`` enters at the top bit.
+The test access port (``dpr_tap``) runs on ``tck`` at 20 ns. It follows the IEEE 1149.1 controller, instruction
+register, BYPASS and IDCODE, without a boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided. The
+4-bit instruction register captures 0001. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and
+``tdo`` changes on the falling edge, with 8 ns of external delay on all three. ``tdo`` is 0 outside Shift-IR and
+Shift-DR and has no high-impedance state, and ``trst_n`` sets it to 0 at once. ``trst_n`` (at least one ``tck``
+cycle, 20 ns) and the Test-Logic-Reset state select IDCODE and clear the run bit, which stops a memory test.
+Instruction and data registers shift toward ``tdo``, so bit 0 leaves first and ``tdi`` enters at the top bit.
 
 .. list-table::
    :header-rows: 1

@@ -2,13 +2,14 @@ P1: bench probes of the interface's figures
 ===========================================
 
 P1 measures, in simulation of the RTL of f1cc9a6, the figures that Fernbird-DPR interface and Fernbird-DPR
-specification give for latency, the credit loop, the register port across a core reset, the counters, the
-memory test across a core reset, the unmapped addresses and the stream rules. Each probe is a run added to a
-copy of the testbench outside the repository, built with Verilator at ``CONTAINERS`` of 10 and, where noted,
-16 (the package's constant changed in a copy of the RTL). The probes are not part of the bench and were not
-committed, so their figures are not checked again by later runs. Every probe run ended with ``BENCH PASS``,
-with the bench's scoreboard checking every header. The copies need a model of the kit's clock gate cell
-``ICGx1_ASAP7_75t_R``, which sign-off's bench supplies itself, and one was added to each copy.
+specification give for latency, the credit loop, the register port across a core reset, the counters, the memory
+test across a core reset, the unmapped addresses, the test access port and the stream rules. Each probe is a run
+added to a copy of the testbench outside the repository, built with Verilator at ``CONTAINERS`` of 10 and, where
+noted, 16 (the package's constant changed in a copy of the RTL). The probes are not part of the bench and were
+not committed, so their figures are not checked again by later runs. Every probe run ended with ``BENCH PASS``,
+with the bench's scoreboard checking every header, except one built to fail (under Streams and chains). The
+copies need a model of the kit's clock gate cell ``ICGx1_ASAP7_75t_R``, which sign-off's bench supplies itself,
+and one was added to each copy.
 
 Latency
 -------
@@ -125,3 +126,27 @@ into the test, and passed when it came at 100, 1,000, 1,500 or 2,500. The lanes'
 after the template banks', so the restarted sequencer's first writes do not reach them and a word keeps a value
 from the interrupted test. This is a weakness of the RTL, listed in the README. The test procedure (Fernbird-DPR
 test procedures, section Memory test) asks for the test to be started again after a core reset.
+
+Test access port
+----------------
+
+Each of the 16 instruction codes was loaded after another code, and its data register's length read from the
+delay of a 96-bit pattern. IDCODE (0001) is 32 bits and captures 0x0F8D0001, MBIST_RUN (1000) 1 bit, and
+MBIST_STATUS (1001) 17 bits. The other 13 codes, 0000 and 1111 among them, select a 1-bit register that
+captures 0. Capture-IR gave 0001 every time. With ``tck`` stopped in Shift-DR (low and high) and in Shift-IR
+while ``tdo`` showed a 1, a fall of ``trst_n`` set ``tdo`` to 0 without a ``tck`` edge. Over both runs every
+change of ``tdo`` came at a falling edge of ``tck`` (1,936) or at a fall of ``trst_n`` (4).
+
+Streams and chains
+------------------
+
+- Pairing, 4,800 headers on all four lanes at 100%, 50% and 25% credit return: vectors offered in the same
+  cycle as their original's first beat while ``oh_ready`` was low (100), one cycle ahead of it (126), taken
+  before the original's first beat (1,488), and taken whole before the original's first beat was offered
+  (1,278) were all paired with their own original. A bench that expected the wrong original was seen to fail.
+- Withdrawn and changed offers: valid, data, ``last`` and metadata driven at random while ready was low (credit
+  back-pressure, all 128 slots in use, a lane held in reset for 200 cycles). 5,648 headers were all correct.
+- Chains on lane 0 with every descriptor read logged: 64 one-byte descriptors without ``last`` read no 65th
+  descriptor and gave a chain error alone, with a template or a reserved source as the 65th. A chain that
+  reached 64 bytes earlier read one more descriptor, which with a template source (offsets 0, 10 and 63) gave a
+  chain error alone, and with a reserved source or an ``ipv4`` or ``udp`` flag a chain and a field error.
