@@ -666,6 +666,115 @@
     reg_expect(ADDR_ID, ID_VALUE, "ID after a reset in an access");
   endtask
 
+  // A reset of length ns that falls lead ns before management edge 1, and a request raised just after edge
+  // edge_index. The request must not be acknowledged while the reset is low, and is then served in full.
+  task automatic request_in_reset(input bit core, input real lead, input real length, input int edge_index,
+                                  input bit write, input int address, input bit [31:0] data,
+                                  output bit [31:0] read_data, input string what);
+    realtime fall;
+    realtime raised;
+    while (reg_busy || !mgmt_rst_n)
+      @(posedge mgmt_clk);
+    reg_busy = 1'b1;
+
+    // The port rests for six management cycles first. A port still recovering from the previous reset
+    // would hold the request for that reason alone.
+    repeat (6) @(posedge mgmt_clk);
+    #(MGMT_PERIOD_NS - lead);
+    fall = $realtime;
+    read_data = '0;
+    fork
+      if (core)
+        core_reset(length);
+      else
+        mgmt_reset(length);
+      begin
+        bit answered;
+        repeat (edge_index) @(posedge mgmt_clk);
+        #(0.3);
+        raised = $realtime;
+        reg_req = 1'b1;
+        reg_we = write;
+        reg_addr = 14'(address);
+        reg_wdata = write ? data : random32();
+        answered = 1'b0;
+        while (!answered) begin
+          @(posedge mgmt_clk);
+          if (reg_ack === 1'b1) begin
+            answered = 1'b1;
+            read_data = reg_rdata;
+            if ((core ? rst_n : mgmt_rst_n) !== 1'b1)
+              fail($sformatf("%s: %s of %04h raised at %0.3f ns acknowledged at %0.3f ns, in the reset from %0.3f ns to %0.3f ns",
+                             what, write ? "write" : "read", address, raised, $realtime, fall, fall + length));
+          end else if ($realtime - raised > 4000.0) begin
+            fail($sformatf("%s: %s of %04h raised at %0.3f ns not acknowledged after 4 us", what,
+                           write ? "write" : "read", address, raised));
+            break;
+          end
+        end
+      end
+    join
+    if (write && read_data !== 32'h0)
+      fail($sformatf("%s: write of %04h returned read data %08h", what, address, read_data));
+    reg_accesses++;
+    #(0.3);
+    reg_req = 1'b0;
+    reg_wdata = random32();
+    reg_addr = 14'(random32());
+    @(posedge mgmt_clk);
+    reg_busy = 1'b0;
+  endtask
+
+  localparam int RESET_TEMPLATE_WORD = 14'h0F3A;
+
+  // Requests raised at each management edge from the first after a reset falls to the first after it ends,
+  // at two phases of the reset against mgmt_clk. The template read returns the word written across the
+  // reset before it, so a lost write shows there too.
+  task automatic requests_across_resets(input bit core, input int descriptor);
+    real       leads [2];
+    real       lengths [2];
+    bit [31:0] template_value;
+    bit [31:0] value;
+    leads = '{1.3, 3.9};
+    lengths = '{20.55, RESET_MIN_NS};
+    template_value = random32();
+    reg_write(RESET_TEMPLATE_WORD, template_value);
+    for (int phase = 0; phase < 2; phase++) begin
+      int edges;
+      edges = int'($floor((lengths[phase] - leads[phase]) / MGMT_PERIOD_NS)) + 2;
+      for (int k = 1; k <= edges; k++) begin
+        bit [31:0] descriptor_value;
+        string     what;
+        what = $sformatf("%s reset %0.2f ns long from %0.2f ns before edge 1, request at edge %0d of %0d",
+                         core ? "core" : "management", lengths[phase], leads[phase], k, edges);
+
+        template_value = random32();
+        request_in_reset(core, leads[phase], lengths[phase], k, 1'b1, RESET_TEMPLATE_WORD, template_value, value,
+                         what);
+
+        descriptor_value = random32();
+        request_in_reset(core, leads[phase], lengths[phase], k, 1'b1, ADDR_DESCRIPTOR + 512 * 3 + descriptor,
+                         descriptor_value, value, what);
+        descriptor_table[3][descriptor] = descriptor_value;
+
+        request_in_reset(core, leads[phase], lengths[phase], k, 1'b0, ADDR_ID, '0, value, what);
+        if (value !== ID_VALUE)
+          fail($sformatf("%s: ID reads %08h, expected %08h", what, value, ID_VALUE));
+
+        request_in_reset(core, leads[phase], lengths[phase], k, 1'b0, RESET_TEMPLATE_WORD, '0, value, what);
+        if (value !== template_value) begin
+          bit [31:0] stored;
+          reg_read(RESET_TEMPLATE_WORD, stored);
+          fail($sformatf("%s: template word %04h reads %08h, then %08h, written %08h", what, RESET_TEMPLATE_WORD,
+                         value, stored, template_value));
+          template_value = stored;
+        end
+
+        reg_expect(ADDR_DESCRIPTOR + 512 * 3 + descriptor, descriptor_value, {what, ": descriptor written"});
+      end
+    end
+  endtask
+
   task automatic run_resets();
     bit [31:0] value;
     int        status;
@@ -828,6 +937,11 @@
       for (int d = 0; d < 8; d++)
         reg_expect(ADDR_DESCRIPTOR + 512 * l + workload_heads[l][0] + d, descriptor_table[l][workload_heads[l][0] + d],
                    "descriptor after resets");
+
+    // register requests raised while a reset is low
+    requests_across_resets(1'b1, spare[3]);
+    requests_across_resets(1'b0, spare[3]);
+    note("requests in resets done");
   endtask
 
   // test access port and memory test
@@ -1020,6 +1134,41 @@
     if (status !== 17'h00001)
       fail($sformatf("memory test after a test reset: status %05h", status));
     mbist_start(1'b0);
+
+    // A core reset in a memory test, with MBIST_RUN left at 1, starts the test again as it ends. Reset
+    // points in the two windows where the low words hold ones find collars that miss the first writes.
+    begin
+      int points [$];
+      points.push_back(420);
+      points.push_back(2004);
+      foreach (points[i]) begin
+        longint start;
+        longint released;
+        realtime fall;
+        mbist_start(1'b0);
+        mbist_start(1'b1);
+        start = cycle;
+        tap_instruction(IR_MBIST_STATUS);
+        while (cycle < start + points[i])
+          @(posedge clk);
+        #(random_range(50, 700) * 1ps);
+        fall = $realtime;
+        core_reset(RESET_MIN_NS);
+        released = cycle;
+
+        // the done flag takes two tck cycles to cross
+        while (cycle < released + MBIST_CYCLES + int'(2.0 * TCK_PERIOD_NS / period_ns))
+          tap_cycle(1'b0, 1'b0, out);
+        tap_shift_dr(17, 64'(random32()), captured);
+        status = captured[16:0];
+        note($sformatf("memory test with a core reset at %0.3f ns, %0d cycles into it: status %05h captured %0d cycles after the reset",
+                       fall, points[i], status, dr_capture_cycle - released));
+        if (status !== 17'h00001)
+          fail($sformatf("memory test restarted by a core reset %0d cycles into it (%0.3f ns): status %05h, expected 00001",
+                         points[i], fall, status));
+      end
+      mbist_start(1'b0);
+    end
 
     // the memories work again for traffic
     for (int l = 0; l < LANES; l++)
