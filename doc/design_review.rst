@@ -173,8 +173,10 @@ Second review
      - One clock domain is reset during a register access. The other half of the handshake keeps its state,
        so the port can hang or acknowledge the wrong access.
      - serious
-     - Each reset is carried across to clear the other half of the handshake, and no request is taken until
-       both halves are idle. The outcome of an interrupted access and each reset's minimum length are
+     - Each reset is carried across to clear the other half of the handshake at once, and no request is taken
+       until both halves are idle. The outcome of an interrupted access and each reset's minimum length are
        specified.
-     - ``test=resets``
-     - passes in ``test=resets``, and in the bench check of r09 and r10
+     - ``test=resets``, which also raises a request at each management edge of each reset and checks that it
+       is not acknowledged in the reset and is then served in full
+     - passes in ``test=resets``, and in the bench check of r09 and r10; the requests raised in a reset pass
+       in sign-off's bench check since the cross resets clear at once, and fail on the RTL before it

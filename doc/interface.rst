@@ -496,11 +496,10 @@ Resets
      - every core register, all lanes, the core half of the register port; the templates and descriptors are
        kept
      - packets in flight are lost; ``hv_ready``, ``oh_ready`` and ``pb_valid`` fall when ``rst_n`` falls; a
-       register access in flight, or requested within two management cycles after the fall, ends with
-       ``reg_ack``, with the value read if its acknowledge had already crossed back and with zero otherwise,
-       and its write may or may not have taken effect; a later request is held and served after the reset; a
-       memory test stops and starts again when ``rst_n`` ends while MBIST_RUN holds 1, and its fail flags are
-       then not valid
+       register access in flight ends with ``reg_ack``, with the value read if its acknowledge had already
+       crossed back and with zero otherwise, and its write may or may not have taken effect; a request raised
+       after the fall is held and served after the reset; a memory test stops and starts again when ``rst_n``
+       ends while MBIST_RUN holds 1, and gives a valid result
    * - ``mgmt_rst_n``
      - 4 management and 8 core cycles, 20 ns
      - the management half of the register port, then its core half

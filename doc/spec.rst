@@ -117,8 +117,7 @@ Clocks
 
 The three clocks are asynchronous to each other in function. ``mgmt_clk`` meets ``clk`` only in the register
 port, and ``tck`` meets ``clk`` only between the test access port and the memory-test sequencer. Every
-crossing uses a two-stage synchronizer (``dpr_sync``) on a control bit, with the data held stable while it is
-read.
+crossing uses a two-stage synchronizer on a control bit, with the data held stable while it is read.
 
 ``clk`` enters on the west edge. The top's tree feeds the top's registers and each lane's clock pin, which is
 at the middle of the lane's north edge. The top's tree allows for each lane's own insertion delay, taken from
@@ -249,7 +248,9 @@ interface, section Resets. The minimum lengths follow from what each reset must 
 
 Each of the two resets of the register port is carried across to clear the other half of the request and
 acknowledge handshake, and no new request is taken until both halves are idle. This keeps a reset of one
-domain alone from leaving the port hung or from acknowledging the wrong access.
+domain alone from leaving the port hung or from acknowledging the wrong access. The reset clears the two
+stages that carry it across at once and is released through them, so the other half takes no request while
+the first is in reset.
 
 The two input streams of a lane are paired by count. After a core reset in traffic the upstream stages would
 otherwise resume in mid-packet and pair each original header with the wrong vector. The parser, the
@@ -310,9 +311,10 @@ which keeps the held fields settled before the synchronized control bit that qua
      - reason
    * - ``clk`` to and from ``mgmt_clk``, except in shift
      - ``set_max_delay -ignore_clock_latency`` 833 ps, hold cut
-     - the register port's request and acknowledge and the cross resets pass ``dpr_sync`` stages, and the
-       address, data and read data that they qualify are held meanwhile; in shift both clocks come in phase
-       from the tester and a chain passes between them through a lockup latch, so they are timed together
+     - the register port's request and acknowledge pass ``dpr_sync`` stages, and the address, data and read
+       data that they qualify are held meanwhile; the cross resets clear two stages of the other clock at
+       once and are released through them; in shift both clocks come in phase from the tester and a chain
+       passes between them through a lockup latch, so they are timed together
    * - ``clk`` to and from ``tck``
      - ``set_max_delay -ignore_clock_latency`` 833 ps, hold cut
      - the memory test's run bit and done flag pass ``dpr_sync`` stages, and the fail flags are read only
@@ -787,7 +789,9 @@ Memory test
 
 The MBIST_RUN instruction of the test access port starts the sequencer, which runs March C- on all 16 macros
 at once at 1.2 GHz over the ``bist_`` buses. March C- makes ten accesses a word, so a run takes 2,560 cycles
-of accesses and about 2,600 core cycles in all. MBIST_STATUS gives done and one fail flag a macro. The
+of accesses and about 2,600 core cycles in all. The lanes' collars leave reset three core cycles after the
+core reset, so the sequencer starts no earlier than four cycles after the core reset ends. A test that
+``rst_n`` interrupts then starts again in full when the reset ends. MBIST_STATUS gives done and one fail flag a macro. The
 memory-test run on the final netlist is driven through the test access port and must pass all 16 macros.
 
 Floorplan

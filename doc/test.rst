@@ -502,10 +502,6 @@ Procedure
 #. Load MBIST_RUN and scan 0. The collars release the macros, and done and the fail flags clear. The templates
    and descriptors must be loaded again before traffic.
 
-A test that ``rst_n`` interrupts starts again by itself when the reset ends, since MBIST_RUN stays 1, but the
-lanes' collars leave reset two cycles after the template banks' and can miss the test's first writes, so its
-fail flags are not valid. Start it again from step 3.
-
 .. list-table::
    :header-rows: 1
 

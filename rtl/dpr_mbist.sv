@@ -32,6 +32,7 @@ module dpr_mbist (
   logic       op_last;
   logic       descending;
   logic       element_end;
+  logic [2:0] wake;
 
   dpr_sync #(
     .WIDTH(1)
@@ -70,6 +71,16 @@ module dpr_mbist (
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign element_end = descending ? (addr == 8'd0) : (addr == 8'd255);
 
+  // the lanes' collars leave reset three cycles after the core reset, so a test that starts as the core
+  // reset ends waits four cycles before its first write
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wake <= 3'd0;
+    end else if (wake != 3'd4) begin
+      wake <= wake + 3'd1;
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!core_rst_n || !run_sync) begin
@@ -81,7 +92,9 @@ module dpr_mbist (
     end else begin
       case (state)
         S_IDLE: begin
-          state <= S_RUN;
+          if (wake == 3'd4) begin
+            state <= S_RUN;
+          end
         end
         S_RUN: begin
           if (!op_last) begin

@@ -15,6 +15,8 @@ module dpr_reset (
   logic [1:0] core_stage;
   logic [1:0] mgmt_stage;
   logic [3:0] lane_stage;
+  logic [1:0] core_cross;
+  logic [1:0] mgmt_cross;
 
   // core reset synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,22 +40,27 @@ module dpr_reset (
   assign core_rst_n = test_mode ? rst_n : core_stage[1];
   assign mgmt_reset_n = test_mode ? mgmt_rst_n : mgmt_stage[1];
 
-  // cross resets for the register port handshake
-  dpr_sync #(
-    .WIDTH(1)
-  ) u_core_to_mgmt (
-    .clk(mgmt_clk),
-    .d(core_rst_n),
-    .q(core_active_mgmt)
-  );
+  // cross resets for the register port handshake: each half of the port is cleared at once by the
+  // other half's reset, so that it takes no request while that half is in reset, and released through
+  // two flops of its own clock
+  always_ff @(posedge mgmt_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_cross <= 2'b00;
+    end else begin
+      core_cross <= {core_cross[0], 1'b1};
+    end
+  end
 
-  dpr_sync #(
-    .WIDTH(1)
-  ) u_mgmt_to_core (
-    .clk(clk),
-    .d(mgmt_reset_n),
-    .q(mgmt_active_core)
-  );
+  always_ff @(posedge clk or negedge mgmt_reset_n) begin
+    if (!mgmt_reset_n) begin
+      mgmt_cross <= 2'b00;
+    end else begin
+      mgmt_cross <= {mgmt_cross[0], 1'b1};
+    end
+  end
+
+  assign core_active_mgmt = core_cross[1];
+  assign mgmt_active_core = mgmt_cross[1];
 
   // lane resets, two stages, the second near the lane
   always_ff @(posedge clk) begin

@@ -107,7 +107,8 @@ Register port and counters
 - A request taken before the management half saw the core reset, up to two management edges after the fall,
   ended with ``reg_ack`` and zero and was not carried out (183 of 765 requests; a LANE_RESET write was lost).
   Later requests were held, taken after the reset and served normally, 10.2 to 11.3 management cycles after
-  the fall for ID and LANE_RESET at the minimum reset length, 50.3 to 51.4 for a template read.
+  the fall for ID and LANE_RESET at the minimum reset length, 50.3 to 51.4 for a template read. The first
+  case was a fault of the RTL, since mended (run record R21).
 - With 40 lane resets at random phases in full-rate traffic, HEADERS equalled the first beats seen at the pins
   plus the first beats that the lane reset dropped in the output register, and ERRORS the same for last beats
   of headers in error. A lane reset kept both counters, and ``rst_n`` cleared them.
@@ -124,8 +125,7 @@ Templates and descriptors read back unchanged after ``rst_n`` pulses, idle and i
 but reported all 12 lane memories failing (MBIST_STATUS 0x1FFE1) when the reset came 300, 600 or 2,000 cycles
 into the test, and passed when it came at 100, 1,000, 1,500 or 2,500. The lanes' collars leave reset two cycles
 after the template banks', so the restarted sequencer's first writes do not reach them and a word keeps a value
-from the interrupted test. This is a weakness of the RTL, listed in the README. The test procedure (Fernbird-DPR
-test procedures, section Memory test) asks for the test to be started again after a core reset.
+from the interrupted test. This was a fault of the RTL, since mended (run record R21).
 
 Test access port
 ----------------

@@ -93,10 +93,9 @@ from = ["u_regport.c_rdata"]
 reason = "read data, held by the core half until its acknowledge and taken by the management half only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["*"]
-to = ["u_reset.u_core_to_mgmt.meta", "u_reset.u_mgmt_to_core.meta"]
-reason = "each domain's synchronized reset, carried through dpr_sync to clear the other half of the register port; named by its first stage, since the reset register has no stable name of its own"
+scheme = "reset"
+from = ["u_reset.core_stage", "u_reset.mgmt_stage"]
+reason = "each domain's synchronized reset clears the other half's cross-reset stages in dpr_reset at once, so that neither half of the register port takes a request while the other is in reset, and is released through their two flops"
 
 # memory test start and status
 [[crossing]]

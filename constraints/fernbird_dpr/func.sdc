@@ -121,9 +121,11 @@ set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # register port crossings
-# the request and acknowledge toggles and the cross resets pass through dpr_sync stages, and the fields
-# and read data that they qualify are held meanwhile, so paths between clk and mgmt_clk are bounded to one
-# core cycle, which keeps the held bits settled before the synchronized toggle selects them, with hold cut.
+# the request and acknowledge toggles pass through dpr_sync stages, and the fields and read data that they
+# qualify are held meanwhile, so paths between clk and mgmt_clk are bounded to one core cycle, which keeps
+# the held bits settled before the synchronized toggle selects them, with hold cut. The cross resets clear
+# the other domain's two reset stages at once and are released through them, so the same bound holds
+# their recovery.
 # In shift both clocks come in phase from the tester's shift clock and chains pass from one domain to the
 # other through lockup latches, so there the paths are timed as synchronous, hold included.
 if {$sdc_mode ne "shift"} {

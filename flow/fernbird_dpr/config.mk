@@ -13,7 +13,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/dpr_lane_$(CORNER).lib
 export SYNTH_HIERARCHICAL = 0
 # keeps each unit's reset register of its own (synth_keep.tcl)
 export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_keep.tcl
-export SCAN_EXCLUDE = ^u_tap[.]|^u_reset[.](core|mgmt)_stage
+export SCAN_EXCLUDE = ^u_tap[.]|^u_reset[.](core|mgmt)_(stage|cross)
 
 # floorplan
 # The lane outline (135.648 x 162.0 um) sets the rest: a west column of 74.304 um, four
