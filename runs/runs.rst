@@ -499,3 +499,27 @@ columns stay empty until the clock tree and routing are run.
        passes, 12 threads, beside the lane's sign-off runs), ECO 77 (12 threads), final report, GDS and views
        9; 2 h 35 min to the views, 4 h 43 min after the build's start; sign-off 59 min (-j 6), SIGNOFF OPEN
        (fernbird_dpr); 122 slew pins at SS; the checks and simulations after it had not ended at the stop
+   * - r21
+     - lane, from an empty build folder, for the top of 26fe3c2
+     - 26fe3c2
+     - GDS, views, sign-off
+     - +8.1 (sign-off; -18.3 routed, -6.7 in the flow's final report)
+     - 0 (sign-off)
+     - +1.8 SS, +4.2 FF (sign-off)
+     - 0
+     - 0 router markers
+     - 7,765.6
+     - the same layout as r20's, to the same markers after every routing pass; synthesis 3.5 min, floorplan 1.7,
+       placement 8.7, clock tree 8, global route 9.3, detailed route 63 (two passes, 12 threads), ECO 130 (12
+       threads), final report, GDS and views 7; 3 h 53 min to the views on this machine; sign-off 80 min (-j 3), SIGNOFF PASS (dpr_lane)
+   * - r21
+     - top, on the lane's views of r21
+     - 26fe3c2
+     - detailed route, two passes (ECO and later stages not run)
+     - -143.3 (placed); +0.3 after the tree's repair
+     - -622 (placed)
+     - -53.9 SS after the tree
+     - 0
+     - 8,881 and 1,086 router markers after the two passes (the ECO routes to zero)
+     - 2,425.6 (synthesized)
+     - synthesis 1 min, floorplan 1.7, placement 12, clock tree 9, global route 8 (597,499 um), detailed route 61 (two passes, 12 threads, beside the lane's sign-off); stopped there at 5 h 36 min for the session's landing
