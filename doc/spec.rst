@@ -634,9 +634,10 @@ input register) to the edge that launches the first header beat from the top's o
 stall, bank stall or reserved cycle, and the original header already stored. The limit is 13 cycles
 (``bench_latency_cycles``, measured by ``test=latency``), and it holds for a vector of ceil(N/4) beats and a
 chain of up to five descriptors. The walk and the template fetch start at the first vector beat, so a vector
-of k beats takes 16 - k cycles, and each descriptor beyond the fifth adds a cycle. A full vector has four beats
-at N of 13 to 16, which gives 12 cycles, and three at N of 10 to 12, which gives 13. The table follows a full
-vector and a chain of four descriptors whose last descriptor supplies bytes of output beat 0.
+of k beats takes 16 - k cycles and each descriptor beyond the fifth adds a cycle, but no header takes fewer
+than 11 cycles. A full vector has four beats at N of 13 to 16, which gives 12 cycles, and three at N of 10 to
+12, which gives 13. The table follows a full vector and a chain of four descriptors whose last descriptor
+supplies bytes of output beat 0.
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +695,8 @@ The template beats are registered in the top after the rotation multiplexer, bec
 and the 0.5 mm of wire to lane 3 do not fit into one cycle. The crossbar starts a header only once all four
 template beats are in the lane's copy, so the template sets the latency whatever the rotation's phase.
 ``test=latency`` measures 13 cycles at N = 10, exactly the limit, and a copy of the RTL with ``CONTAINERS`` at
-16 measured 12 (run r14). The figures for shorter vectors and longer chains come from the simulations of run
-record P1.
+16 measured 12 (run r14). The figures for other vector lengths and longer chains come from the simulations of
+run records P1 and P2.
 
 Walker loop
 ^^^^^^^^^^^
