@@ -515,11 +515,15 @@ columns stay empty until the clock tree and routing are run.
    * - r21
      - top, on the lane's views of r21
      - 26fe3c2
-     - detailed route, two passes (ECO and later stages not run)
-     - -143.3 (placed); +0.3 after the tree's repair
-     - -622 (placed)
-     - -53.9 SS after the tree
+     - GDS, views, sign-off
+     - -87.2 (sign-off and the flow's final report; -143.3 placed, -42.2 routed, -61.6 in the ECO)
+     - -7,815 (sign-off)
+     - -37.0 SS, -33.6 TT, -35.2 FF (sign-off)
      - 0
-     - 8,881 and 1,086 router markers after the two passes (the ECO routes to zero)
-     - 2,425.6 (synthesized)
-     - synthesis 1 min, floorplan 1.7, placement 12, clock tree 9, global route 8 (597,499 um), detailed route 61 (two passes, 12 threads, beside the lane's sign-off); stopped there at 5 h 36 min for the session's landing
+     - 8,881 and 1,086 router markers after the two passes, 0 after the ECO; DRC pass
+     - 3,992.1
+     - synthesis 1 min, floorplan 1.7, placement 12, clock tree 9, global route 8 (597,499 um), detailed route 61
+       (two passes, 12 threads, beside the lane's sign-off), then in the next session on the same folder ECO
+       153 (12 threads), final report 7, GDS and views 3; sign-off 89 min (-j 6), SIGNOFF FAIL on the clocks
+       check's pending row alone (every port register within its limit), slack and electrical open; 60 slew
+       pins at SS; memory-test simulation fails on two errors of the bench's reset check

@@ -16,17 +16,17 @@ dpr_lane,timed_endpoints,80481
 dpr_lane,wire_length_um,398653
 fernbird_dpr,bench_header_interval_cycles,4
 fernbird_dpr,bench_latency_cycles,13
-fernbird_dpr,cell_area_um2,4025.26
+fernbird_dpr,cell_area_um2,3992.15
 fernbird_dpr,core_area_um2,134764
 fernbird_dpr,die_area_um2,136662
-fernbird_dpr,excepted_endpoints,3464
+fernbird_dpr,excepted_endpoints,3500
 fernbird_dpr,exceptions,20
-fernbird_dpr,hold_slack_ns,-0.028787
+fernbird_dpr,hold_slack_ns,-0.049256
 fernbird_dpr,max_delays_ns,35.833
 fernbird_dpr,multicycles,3
 fernbird_dpr,period_ns,0.833
-fernbird_dpr,power_mw,169.758
-fernbird_dpr,setup_slack_ns,-0.230735
-fernbird_dpr,synth_cells,17999
-fernbird_dpr,timed_endpoints,50895
-fernbird_dpr,wire_length_um,543743
+fernbird_dpr,power_mw,169.185
+fernbird_dpr,setup_slack_ns,-0.204009
+fernbird_dpr,synth_cells,18238
+fernbird_dpr,timed_endpoints,50914
+fernbird_dpr,wire_length_um,541378
