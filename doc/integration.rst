@@ -8,9 +8,9 @@ pair, which the chip's bumps feed at a 48 um pitch onto an M8 and M9 mesh of the
 routed on M1 to M7. The ports and registers are given in Fernbird-DPR interface, and the floorplan and clock
 plan in Fernbird-DPR specification.
 
-The views at hand are those of run r17, the first clean ``make signoff`` of one commit (9c7512f): the lane's,
-which is signed off, and the top's, built from synthesis on them and finished with one ECO round, which is not
-signed off; every miss stands in ``signoff/pending``. Lane figures below are from r13 unless a row names another run.
+The views at hand are those of run r21, built from the current RTL (26fe3c2): the lane's, which is signed off,
+and the top's, built from synthesis on them and finished with one ECO round, which is not signed off; every
+miss stands in ``signoff/pending``. Lane figures below are from r13 unless a row names another run.
 
 Pins
 ----
@@ -270,31 +270,31 @@ middle of its north edge.
      - FF (ps)
      - views
    * - top ``clk``
-     - 682.2
-     - 519.5
-     - 426.3
-     - r17
+     - 683.3
+     - 518.5
+     - 424.4
+     - r21
    * - top ``mgmt_clk``
-     - 681.9
-     - 496.7
-     - 387.3
-     - r17
+     - 692.0
+     - 504.1
+     - 393.2
+     - r21
    * - top ``tck``
-     - 163.5
-     - 117.4
-     - 92.3
-     - r17
+     - 165.2
+     - 118.6
+     - 93.2
+     - r21
    * - lane ``clk``
      - 286.0
      - 216.1
      - 176.3
-     - r17 (signed off)
+     - r21 (signed off; r17's to the line)
 
 The figures are taken in the functional mode. The ``mgmt_clk`` figure includes the buffer chain at its root that
 aligns it to the register port's core registers for shift (sized at the tree stage and mended in each ECO
 round). The top's tree allows for the lane's latency from the lane's views, so the top's figures change
 with every new lane view and must be read from the views that go with the netlist in use. The top's rows above
-are those of run r17, which is not signed off.
+are those of run r21, which is not signed off.
 
 In run r10, flat timing put the top's registers at a mean of 733.3 ps at SS and the lanes' registers at 708.0
 to 711.0 ps. The top's own registers spread over 232.5 ps, however, so the core-clock skew across the hierarchy
@@ -412,9 +412,9 @@ minimum-header traffic, taken at the workload's own power (Fernbird-DPR specific
      - limit
      - run
    * - power at SS under the sustained workload, block (each lane counted at the power of its own run)
-     - 169.76 mW
+     - 169.19 mW
      - \-
-     - sign-off of the top of r17 with the lane of r17 (``fernbird_dpr``, 9c7512f)
+     - sign-off of the top of r21 with the lane of r21 (``fernbird_dpr``, 26fe3c2)
    * - power at SS under the sustained workload, the top's own cells and template banks
      - 44.99 mW
      - \-
@@ -422,23 +422,23 @@ minimum-header traffic, taken at the workload's own power (Fernbird-DPR specific
    * - power at SS under the sustained workload, lane
      - 31.13 mW
      - \-
-     - sign-off of the lane of r17 (``dpr_lane``, 9c7512f)
+     - sign-off of the lane of r21 (``dpr_lane``, 26fe3c2)
    * - static drop, top, VDD
      - 1.12%
      - 2.0%
-     - sign-off of the top of r17, 14 x 5 bumps (315 VDD and 210 VSS feed points) and the M8 and M9 mesh
+     - sign-off of the top of r21, 14 x 5 bumps (315 VDD and 210 VSS feed points) and the M8 and M9 mesh
    * - static drop, top, VSS
      - 1.22%
      - 2.0%
-     - sign-off of the top of r17, as above
+     - sign-off of the top of r21, as above
    * - static drop, lane
      - 0.24% VDD, 0.23% VSS
      - 0.4%
-     - sign-off of the lane of r17
+     - sign-off of the lane of r21
    * - static drop of both levels summed, at 1.25 times the workload
-     - 1.708% VDD, 1.808% VSS
+     - 1.708% VDD, 1.807% VSS
      - 3%
-     - scripts/ir_drop.py on both sign-off reports of r17
+     - scripts/ir_drop.py on both sign-off reports of r21
 
 Every figure in this table is an estimate, since the SRAM macros have typical views only. The macros are
 counted at 5 mW for each 256x128 and 3 mW for each 256x64 at one access a cycle. The top's drop of r12,
@@ -609,10 +609,10 @@ placed lane's abstract and models, without a clock tree, so its latency reads 0,
 top netlist of CI.
 
 The top's models rest on the lane's timing model and on the SRAM macros' typical views, so their arcs are
-estimates. Both levels' views at hand come from run r17, the first clean ``make signoff`` of one commit
-(9c7512f), which builds the lane's views before the top's. The lane's are signed off (``dpr_lane``, SIGNOFF
-PASS); the top's come from a layout that misses setup at SS by 122.0 ps and hold by 20.0 ps at SS and 16.8 ps at FF, with 80 pins over the slew
-limit at SS and 11 port registers up to 53.1 ps from the mean (its sign-off run).
+estimates. Both levels' views at hand come from run r21 (26fe3c2), which builds the lane's views before the
+top's. The lane's are signed off (``dpr_lane``, SIGNOFF PASS); the top's come from a layout that misses setup
+at SS by 87.2 ps and hold by 37.0 ps at SS and 35.2 ps at FF, with 60 pins over the slew limit at SS (its
+sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -623,15 +623,15 @@ limit at SS and 11 port registers up to 53.1 ps from the mean (its sign-off run)
    * - top
      - GDS, LEF, Liberty, SPEF and latency at SS, TT and FF, netlist, SDC, chain file, scan chain definitions
        of the top and of the chip chains
-     - r17
+     - r21
    * - lane
      - the same set, and the scan chain definitions traced in the final database
-     - r17
+     - r21
 
 Test access
 -----------
 
-The block has eight chip scan chains of 4,833 or 4,832 flip-flops (chain files of runs r07 to r10), shifted at
+The block has eight chip scan chains of 4,834 or 4,833 flip-flops (chain files of run r21), shifted at
 100 MHz, and a memory test of all 16 macros through the IEEE 1149.1 test access port. Both are given, with
 their procedures, in Fernbird-DPR test procedures. The manufacturer field of IDCODE is zero and is set at chip
 integration (Fernbird-DPR interface, section Test access port).

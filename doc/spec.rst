@@ -750,19 +750,19 @@ port and four reset synchronizer stages, 64 registers, stay off the chains.
      - 1,076
      - 1
    * - top
-     - 4,230
+     - 4,233
      - 8
-     - 529 (chains 0 to 5), 528 (6 and 7)
+     - 530 (chain 0), 529 (1 to 7)
      - 1, and 2 on chain 0
    * - chip chain
-     - 529 + 4 x 1,076
+     - 530 or 529 + 4 x 1,076
      - 8
-     - 4,833 or 4,832
+     - 4,834 or 4,833
      - 5, and 6 on chain 0
 
 Every lane is the same netlist, so segment k has the same length in all four lanes. The stitcher cuts each
 level's chains within one flip-flop of each other, so the chip chains differ by one, well inside 2%. One load
-takes 4,833 shift cycles, 48.3 us at 100 MHz. The flip-flops are ordered along a serpentine through the
+takes 4,834 shift cycles, 48.3 us at 100 MHz. The flip-flops are ordered along a serpentine through the
 placement, in horizontal bands that start at the corner nearest ``scan_in``. ``make scan-check`` traces the
 chains in a database against the chain definitions that the stitcher writes, and CI runs it on the lane.
 

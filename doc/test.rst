@@ -122,7 +122,7 @@ is then cut into eight chains, and chain c receives F/8 flip-flops (rounded down
 than F mod 8. A first synchronizer stage that would end a domain run is swapped with the nearest ordinary
 flip-flop before it, so that it never hands over to a lockup latch or a port.
 
-The chain files written by the stitched runs so far (runs r07 to r10) give these figures. They follow from
+The chain files of run r21, whose netlists are the ones at hand, give these figures. They follow from
 the placement, so the chain files of the run that produced the released netlists are the reference, and
 ``make scan-shift`` prints each chip chain's length and parity from them.
 
@@ -137,24 +137,24 @@ the placement, so the chain files of the run that produced the released netlists
      - 1,076
      - 1
      - 0
-   * - top, chains 0 to 5
+   * - top, chain 0
+     - 530
+     - 2
+     - 0
+   * - top, chains 1 to 7
      - 529
-     - 1, and 2 on chain 0
      - 1
-   * - top, chains 6 and 7
-     - 528
      - 1
+   * - chip chain 0
+     - 530 + 4 x 1,076 = 4,834
+     - 6
      - 0
-   * - chip chains 0 to 5
+   * - chip chains 1 to 7
      - 529 + 4 x 1,076 = 4,833
-     - 5, and 6 on chain 0
-     - 1
-   * - chip chains 6 and 7
-     - 528 + 4 x 1,076 = 4,832
      - 5
-     - 0
+     - 1
 
-A full load takes 4,833 shift cycles, 48.33 us at 10 ns. Chains 6 and 7 are one flip-flop shorter, so the
+A full load takes 4,834 shift cycles, 48.34 us at 10 ns. Chains 1 to 7 are one flip-flop shorter, so the
 first bit that a load applies to them leaves the chain and is padding.
 
 Inversion
