@@ -191,7 +191,10 @@ took 89 min::
 The clocks check failed on its pending row alone: every port register and clock pin met its limit, so sign-off
 asked for the row to go (``nothing fails under the pending row fernbird_dpr:clocks: remove the row``). The row
 was removed, and the clocks check run again alone (``--only clocks``, its own output folder) on the same
-build: ``PASS clocks 44 of 44 items passed`` (24 min).
+build: ``PASS clocks 44 of 44 items passed`` (24 min). The whole sign-off, run again without the row and
+without ``--record`` in its own output folder (89 min, -j 6)::
+
+  SIGNOFF OPEN fernbird_dpr (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -292,5 +295,4 @@ Not run
 -------
 
 A clean ``make signoff`` of one commit: the lane and the top's stages up to detailed routing ran in one session
-and the rest in the next, on the same build folder. The top's sign-off was not run again in full after the
-clocks row was removed.
+and the rest in the next, on the same build folder.
